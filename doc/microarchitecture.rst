@@ -117,3 +117,38 @@ Groups of one micro-op are handed over in order, and groups of different
 micro-ops in issue order. ``grp_ready`` is high when every lane named in
 ``grp_lane_valid`` has room in its request queue; it does not depend on
 ``grp_valid``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``vec_regfile_ram``
+     - ``clk``, ``rd_en``, ``rd_addr[6:0]``, ``rd_data[63:0]``, ``wr_en``,
+       ``wr_addr[6:0]``, ``wr_data[63:0]``, ``wr_mask[63:0]``; one
+       ``fakeregfile_128x64`` with ``rclk`` and ``wclk`` both on ``clk``;
+       ``rd_data`` is valid in the cycle after a read and holds otherwise
+   * - ``vec_sync``
+     - ``clk``, ``rst_n``, ``d``, ``q``; two flip-flops, reset to 0
+   * - ``vec_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``; the kit's ICG cell
+   * - ``vec_ring_node``
+     - parameter ``CTRL_BITS``; ``ring_clk``, ``ring_rst_n``, ``core_clk``,
+       ``core_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``, ``ctrl[CTRL_BITS-1:0]``
+       (core copy of ``CTRL``), ``status_count[31:0]`` (core domain)
+
+Top to partitions
+-----------------
+
+``vec_dispatch`` drives the pins of all four partitions as flat buses, and
+``lampang_vec`` slices them: partition ``k`` takes bank bits of banks ``4k``
+to ``4k+3``, lane bits of lanes ``2k`` and ``2k+1``, and operand ports ``4k``
+to ``4k+3``. For example ``bank_rd_addr[112-1:0]`` holds 7 bits for each of
+16 banks, and ``opnd_data[511:0]`` 32 bits for each of 16 operand ports.
+
+The ring passes the ring master (node 0), then ``u_part_nw``, ``u_part_ne``,
+``u_part_se`` and ``u_part_sw``.
