@@ -115,9 +115,9 @@ data steady until the transfer, and a ready may fall without a transfer.
      - in, out
      - 25, 25
      - west
-     - scan chains: 0 to 19 pass through the partitions (four each, chain
-       ``4k+j`` is core chain ``j`` of partition ``k``), 20 to 23 are the
-       top's core chains, 24 the top's ring chain
+     - scan chains: 0 to 19 pass through the partitions (chain ``5k+j`` is
+       chain ``j`` of partition ``k``, where chain 4 is its ring chain), 20 to
+       23 are the top's core chains, 24 the top's ring chain
 
 Port budgets
 ------------
