@@ -50,6 +50,8 @@ set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports ring_out_*
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # resets and scan
+# A fifth of the period lies outside the top, and half inside each
+# partition, so the top keeps the rest for its wire to the partition pins.
 set core_chains {0 1 2 3 5 6 7 8 10 11 12 13 15 16 17 18 20 21 22 23}
 set ring_chains {4 9 14 19 24}
 set core_inputs [get_ports {core_rst_n scan_en}]

@@ -53,6 +53,8 @@ set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports ring_out_*
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # resets and scan
+# Half the period lies inside the partition and a fifth outside the top, so
+# the top keeps the rest for its wire from the ports to the partition pins.
 set core_inputs [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
