@@ -1,0 +1,90 @@
+BUILD := build
+THREADS := 4
+export THREADS
+
+include tools/tools.mk
+-include flow/flow.mk
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+PART_RTL := $(call design_files,vec_part)
+TOP_RTL := $(call design_files,lampang_vec)
+
+# the layout flow names these; the defaults are its file names
+PART_PLACED_DEF ?= $(BUILD)/vec_part/3_place.def
+PART_PLACED_NETLIST ?= $(BUILD)/vec_part/3_place.v
+
+.PHONY: all synth-part synth-top eq-part lint bench early ci signoff model FORCE
+.DELETE_ON_ERROR:
+
+all: synth-part synth-top
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage redoes on content and never on dates alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# synthesis
+$(BUILD)/vec_part/synth.stamp: FORCE
+	$(call stamp,$@,$(PART_RTL) constraints/vec_part.sdc tools/synth.tcl)
+
+$(BUILD)/vec_part/1_synth.v: $(BUILD)/vec_part/synth.stamp
+	$(call synthesize,vec_part,$(BUILD)/vec_part,constraints/vec_part.sdc,,$(PART_RTL))
+
+$(BUILD)/lampang_vec/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_RTL) constraints/lampang_vec.sdc tools/synth.tcl)
+
+$(BUILD)/lampang_vec/1_synth.v: $(BUILD)/lampang_vec/synth.stamp
+	$(call synthesize,lampang_vec,$(BUILD)/lampang_vec,constraints/lampang_vec.sdc,vec_part,$(TOP_RTL))
+
+synth-part: $(BUILD)/vec_part/1_synth.v
+synth-top: $(BUILD)/lampang_vec/1_synth.v
+
+# equivalence of a partition netlist with the RTL; the synthesized one unless named
+EQ_NETLIST ?= $(BUILD)/vec_part/1_synth.v
+
+$(BUILD)/eq/vec_part.stamp: FORCE
+	$(call stamp,$@,$(EQ_NETLIST) $(PART_RTL))
+
+$(BUILD)/eq/vec_part.pass: $(BUILD)/eq/vec_part.stamp $(BUILD)/vec_part/1_synth.v
+	$(call equivalence,vec_part,$(EQ_NETLIST),$(BUILD)/vec_part/stages,)
+	@touch $@
+
+eq-part: $(BUILD)/eq/vec_part.pass
+
+lint:
+	$(call lint,vec_part,$(PART_RTL))
+	$(call lint,lampang_vec,$(TOP_RTL))
+
+# sign-off
+bench:
+	signoff run signoff/vec_part.toml --only design,bench
+	signoff run signoff/lampang_vec.toml --only design,bench
+
+PART_EARLY := $(if $(wildcard $(PART_PLACED_DEF)),$(PART_PLACED_DEF),$(BUILD)/vec_part/1_synth.v)
+
+early: synth-part synth-top
+	signoff run signoff/vec_part.toml --early $(PART_EARLY)
+	signoff run signoff/lampang_vec.toml --early $(BUILD)/lampang_vec/1_synth.v
+
+ci:
+	signoff run signoff/vec_part.toml --only lock,design,bench
+	signoff run signoff/lampang_vec.toml --only lock,design,bench
+	$(MAKE) synth-part
+	$(MAKE) place-part
+	$(MAKE) eq-part EQ_NETLIST=$(PART_PLACED_NETLIST)
+	signoff run signoff/vec_part.toml --early $(PART_PLACED_DEF)
+	$(MAKE) synth-top
+	signoff run signoff/lampang_vec.toml --early $(BUILD)/lampang_vec/1_synth.v
+	$(MAKE) floorplan-check
+
+signoff:
+	$(MAKE) layout-part
+	signoff run signoff/vec_part.toml
+	$(MAKE) layout-top
+	signoff run signoff/lampang_vec.toml
+
+model:
+	python3 model/performance.py
