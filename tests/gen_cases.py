@@ -1,0 +1,946 @@
+#!/usr/bin/env python3
+"""Write the testbench's case files into tests/cases/.
+
+Each file is read by $readmemh into 552-bit records, one a line:
+kind (551:544), param (543:512), b (511:256), a (255:0).
+
+  kind 01 micro-op      a[63:0] micro-op, a[95:64] scalar, param[1:0] status,
+                        param[31:16] elements processed
+  kind 02 mask          a[127:0]
+  kind 03 load beat     a
+  kind 04 store beat    a expected, b other allowed value, param[7:0] elements
+                        that may take b, param[15:8] elements not checked
+  kind 05 ring frame    param[7:0] header, param[15:8] data, param[23:16] flags,
+                        a[7:0] header out, a[15:8] data out, a[23:16] other data
+                        allowed, a[47:32] core cycles to wait from phase start
+  kind 06 ring reset    param[15:0] ring cycles after the last header sent,
+                        param[31:16] ring cycles held, a[47:32] as for a frame
+  kind 10 phase         param[7:0] flags, param[15:8] figure, a[15:0] idle
+                        cycles before it, a[31:16] cycles with no micro-op
+                        accepted, a[63:32] gap, gap, gap and stall percent of
+                        micro-op, mask, load and store ports, a[95:64] watchdog
+  kind 11 end of phase, drained
+  kind 12 end of phase by a core reset: param[15:0] cycles from phase start,
+                        param[31:16] cycles held
+  kind ff end of file
+"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import vec_model as vm  # noqa: E402
+
+KIND_UOP = 0x01
+KIND_MASK = 0x02
+KIND_LOAD = 0x03
+KIND_STORE = 0x04
+KIND_RING = 0x05
+KIND_RING_RESET = 0x06
+KIND_PHASE = 0x10
+KIND_SYNC = 0x11
+KIND_CORE_RESET = 0x12
+KIND_END = 0xFF
+
+PHASE_NO_GAPS = 0x01
+PHASE_FIRST_CYCLE = 0x02
+PHASE_MEASURE = 0x04
+
+FIGURE_EW = 1
+FIGURE_GATHER = 2
+FIGURE_LATENCY = 3
+
+RING_ALT = 0x01
+RING_ANY_DATA = 0x02
+RING_IN_CORE_RESET = 0x04
+RING_AFTER_CORE_RESET = 0x08
+RING_DROPPED = 0x10
+
+RECORDS_MAX = 16384
+FULL_MASK = (1 << 128) - 1
+
+
+def record(kind, param=0, a=0, b=0):
+    return "%0138x" % ((kind << 544) | (param << 512) | (b << 256) | a)
+
+
+def pack_beat(values):
+    word = 0
+    for i, value in enumerate(values):
+        word |= (value & vm.MASK32) << (32 * i)
+    return word
+
+
+# value sources
+
+def fp_value(rng):
+    choice = rng.random()
+    sign = rng.getrandbits(1) << 31
+    if choice < 0.75:
+        return sign | (rng.randint(112, 142) << 23) | rng.getrandbits(23)
+    if choice < 0.82:
+        return sign | rng.getrandbits(23)
+    if choice < 0.86:
+        return sign
+    if choice < 0.90:
+        return sign | 0x7F800000
+    if choice < 0.93:
+        return sign | 0x7F800000 | (rng.getrandbits(22) + 1)
+    return sign | (rng.randint(1, 254) << 23) | rng.getrandbits(23)
+
+
+def int_value(rng):
+    choice = rng.random()
+    if choice < 0.6:
+        return rng.getrandbits(32)
+    if choice < 0.8:
+        return rng.randint(0, 40)
+    return rng.choice([0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF, 31, 32, 33])
+
+
+def random_mask(rng, density):
+    mask = 0
+    for e in range(128):
+        if rng.random() < density:
+            mask |= 1 << e
+    return mask
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = vm.VecModel()
+        self.lines = []
+        self.tag = 0
+        self.phase_open = False
+        self.phase_uops = []
+        self.phase_has_ring = False
+        self.after_core_reset = False
+
+    # phases
+    def phase(self, no_gaps=False, first_cycle=False, figure=0, idle=0,
+              blocked=0, uop_gap=20, mask_gap=20, load_gap=25, store_stall=25,
+              watchdog=20000):
+        assert not self.phase_open
+        if first_cycle:
+            assert self.after_core_reset
+        flags = ((PHASE_NO_GAPS if no_gaps else 0)
+                 | (PHASE_FIRST_CYCLE if first_cycle else 0)
+                 | (PHASE_MEASURE if figure else 0))
+        gaps = (uop_gap | (mask_gap << 8) | (load_gap << 16)
+                | (store_stall << 24))
+        a = idle | (blocked << 16) | (gaps << 32) | (watchdog << 64)
+        self.lines.append(record(KIND_PHASE, flags | (figure << 8), a))
+        self.phase_open = True
+        self.phase_uops = []
+        self.phase_has_ring = False
+        self.after_core_reset = False
+
+    def sync(self):
+        assert self.phase_open
+        self.lines.append(record(KIND_SYNC))
+        self.phase_open = False
+
+    def core_reset(self, delay, length):
+        """End the phase with a core reset after delay cycles."""
+        assert self.phase_open
+        self.lines.append(record(KIND_CORE_RESET, delay | (length << 16)))
+        self.phase_open = False
+        lost = set()
+        for uop in self.phase_uops:
+            lost |= uop.writes()
+        self.model.core_reset(lost)
+        self.after_core_reset = True
+
+    # micro-ops
+    def uop(self, cls, func=0, vd=0, vs1=0, vs2=0, vs3=0, xi=0, listed=0,
+            scalar=0, scalar_value=0, reserved=0, mask=None, load_data=None):
+        assert self.phase_open
+        tag = self.tag
+        self.tag += 1
+        assert self.tag < (1 << 14)
+        word = vm.encode_uop(cls, func, vd, vs1, vs2, vs3, xi, listed, scalar,
+                             tag, reserved)
+        result = self.model.execute(word, scalar_value, mask, load_data)
+        self.phase_uops.append(result.uop)
+        param = result.status | (result.elements << 16)
+        self.lines.append(record(KIND_UOP, param,
+                                 word | ((scalar_value & vm.MASK32) << 64)))
+        if result.status == vm.STATUS_DONE:
+            if cls == vm.CLASS_MASK:
+                self.lines.append(record(KIND_MASK, 0, mask))
+            if cls == vm.CLASS_LOAD:
+                for j in range(vm.BEATS):
+                    self.lines.append(record(KIND_LOAD, 0,
+                                             pack_beat(load_data[8 * j:8 * j + 8])))
+            if cls == vm.CLASS_STORE:
+                for beat in result.store_beats:
+                    self.store_record(beat)
+        return result
+
+    def store_record(self, values):
+        expected = other = 0
+        either = unchecked = 0
+        for i, value in enumerate(values):
+            if isinstance(value, int):
+                expected |= value << (32 * i)
+            elif isinstance(value, frozenset) and len(value) == 2:
+                first, second = sorted(value)
+                expected |= first << (32 * i)
+                other |= second << (32 * i)
+                either |= 1 << i
+            else:
+                unchecked |= 1 << i
+        self.lines.append(record(KIND_STORE, either | (unchecked << 8),
+                                 expected, other))
+
+    def fp(self, func, vd, vs1, vs2=0, vs3=0, **fields):
+        return self.uop(vm.CLASS_FP, func, vd, vs1, vs2, vs3, **fields)
+
+    def integer(self, func, vd, vs1, vs2=0, **fields):
+        return self.uop(vm.CLASS_INT, func, vd, vs1, vs2, **fields)
+
+    def gather(self, vd, vs1, vs2, **fields):
+        return self.uop(vm.CLASS_GATHER, vd=vd, vs1=vs1, vs2=vs2, **fields)
+
+    def scatter(self, vd, vs1, vs2, **fields):
+        return self.uop(vm.CLASS_SCATTER, vd=vd, vs1=vs1, vs2=vs2, **fields)
+
+    def load(self, vd, values, **fields):
+        return self.uop(vm.CLASS_LOAD, vd=vd, load_data=list(values), **fields)
+
+    def store(self, vs1, **fields):
+        return self.uop(vm.CLASS_STORE, vs1=vs1, **fields)
+
+    def mask_load(self, xi, mask, **fields):
+        return self.uop(vm.CLASS_MASK, xi=xi, mask=mask, **fields)
+
+    # register contents
+    def load_random(self, registers, source):
+        for register in registers:
+            self.load(register, [source(self.rng) for _ in range(128)])
+
+    def check_registers(self, registers=range(vm.VREGS)):
+        for register in registers:
+            values = self.model.vregs[register]
+            if any(v is not None for v in values):
+                self.store(register)
+
+    # ring
+    def ring(self, node, write, register, data=0, delay=0, flags=0,
+             expected=None, other=None):
+        header = vm.ring_header(node, write, register)
+        served_read = not write and node < vm.NODES and 1 <= register <= 4
+        if served_read and expected is None:
+            assert not self.phase_uops, "status read beside traffic"
+        out_header, out_data = self.model.ring_frame(header, data)
+        self.ring_raw(header, data, out_header,
+                      out_data if expected is None else expected,
+                      other, delay, flags)
+
+    def ring_raw(self, header, data, out_header, out_data, other=None,
+                 delay=0, flags=0):
+        assert self.phase_open
+        if other is not None:
+            flags |= RING_ALT
+        a = out_header | (out_data << 8) | ((other or 0) << 16) | (delay << 32)
+        self.lines.append(record(KIND_RING, header | (data << 8) | (flags << 16),
+                                 a))
+        self.phase_has_ring = True
+
+    def ring_frame_any(self, header, data, flags=0, delay=0):
+        out_header, out_data = self.model.ring_frame(header, data)
+        self.ring_raw(header, data, out_header, out_data, None, delay, flags)
+
+    def ring_reset(self, after, length, delay=0):
+        assert self.phase_open
+        self.lines.append(record(KIND_RING_RESET, after | (length << 16),
+                                 delay << 32))
+        self.model.ring_reset()
+
+    def write(self, path):
+        assert not self.phase_open
+        self.lines.append(record(KIND_END))
+        assert len(self.lines) <= RECORDS_MAX, len(self.lines)
+        with open(path, "w") as handle:
+            handle.write("// written by tests/gen_cases.py, seed %d\n" % self.seed)
+            handle.write("\n".join(self.lines) + "\n")
+
+
+# floating point
+
+def case_fp(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 10), fp_value)
+    specials = [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000,
+                0x7F800001, 0xFFFFFFFF, 0x00000001, 0x80000001, 0x007FFFFF,
+                0x00800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x3F800000, 0xBF800000,
+                0x3F000000]
+    case.load(10, [specials[e % 16] for e in range(128)])
+    case.load(11, [specials[(e // 16) % 16] for e in range(128)])
+    case.load(12, [0x3F800001 if e % 2 else 0x33800000 for e in range(128)])
+    case.load(13, [0xB3800000 if e % 3 else 0x3F800000 for e in range(128)])
+    case.mask_load(0, random_mask(rng, 0.5))
+    case.mask_load(1, random_mask(rng, 0.2))
+    case.mask_load(2, FULL_MASK)
+    case.mask_load(3, random_mask(rng, 0.05) | 1 | (1 << 127))
+    case.sync()
+
+    case.phase()
+    destination = iter(list(range(14, 32)) * 8)
+    for func in range(7):
+        sources = rng.sample(range(0, 10), 3)
+        case.fp(func, next(destination), *sources)
+        case.fp(func, next(destination), *rng.sample(range(0, 10), 3),
+                xi=rng.randrange(4), listed=1)
+        case.fp(func, next(destination), rng.randrange(10), 0,
+                rng.randrange(10), scalar=1, scalar_value=fp_value(rng))
+        case.fp(func, next(destination), 10, 11, rng.choice([10, 11, 12]))
+    case.fp(vm.FP_FMADD, next(destination), 12, 12, 13)
+    case.fp(vm.FP_FMADD, next(destination), 13, 12, 12, xi=3, listed=1)
+    case.fp(vm.FP_FMUL, next(destination), 10, 0, scalar=1,
+            scalar_value=0x80000000)
+    case.fp(vm.FP_FADD, next(destination), 11, 0, scalar=1,
+            scalar_value=0x00000001)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # in place and chained
+    case.phase()
+    case.fp(vm.FP_FMADD, 1, 1, 2, 3)
+    case.fp(vm.FP_FMSUB, 4, 5, 4, 6, xi=0, listed=1)
+    case.fp(vm.FP_FNMADD, 7, 8, 9, 7, xi=1, listed=1)
+    case.fp(vm.FP_FADD, 20, 1, 4)
+    case.fp(vm.FP_FMUL, 21, 20, 20, xi=2, listed=1)
+    case.fp(vm.FP_FSUB, 21, 21, 0, scalar=1, scalar_value=0x3F800000)
+    case.sync()
+    case.phase()
+    case.check_registers([1, 4, 7, 20, 21])
+    case.sync()
+
+
+# integer, ignored fields and illegal micro-ops
+
+def case_int(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 10), int_value)
+    case.load(10, [e % 40 for e in range(128)])
+    case.load(11, [(0xFFFFFF80 + e) & vm.MASK32 for e in range(128)])
+    case.mask_load(0, random_mask(rng, 0.5))
+    case.mask_load(1, random_mask(rng, 0.3))
+    case.mask_load(2, FULL_MASK ^ 0xF0)
+    case.sync()
+
+    case.phase()
+    destination = iter(list(range(12, 32)) * 8)
+    for func in range(15):
+        case.integer(func, next(destination), *rng.sample(range(12), 2))
+        case.integer(func, next(destination), *rng.sample(range(12), 2),
+                     xi=rng.randrange(3), listed=1)
+        case.integer(func, next(destination), rng.randrange(12), 0, scalar=1,
+                     scalar_value=int_value(rng))
+    for func in (vm.INT_SLL, vm.INT_SRL, vm.INT_SRA):
+        case.integer(func, next(destination), 11, 10)
+        case.integer(func, next(destination), 11, 0, scalar=1,
+                     scalar_value=0xFFFFFFE3)
+    case.integer(vm.INT_ADD, 3, 3, 3, xi=2, listed=1)
+    case.integer(vm.INT_SUB, 4, 5, 4)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # illegal micro-ops write nothing
+    case.phase()
+    case.uop(vm.CLASS_ILLEGAL, vd=5, vs1=1, vs2=2)
+    case.uop(vm.CLASS_ILLEGAL, func=0xF, vd=6, vs1=6, vs2=6, xi=2, listed=1)
+    for func in range(7, 16):
+        case.fp(func, 7, 1, 2, 3)
+    case.integer(15, 8, 1, 2)
+    case.fp(vm.FP_FADD, 9, 1, 2, reserved=0x00001)
+    case.integer(vm.INT_ADD, 9, 1, 2, reserved=0x10000)
+    case.gather(12, 1, 10, reserved=0x00100)
+    case.scatter(13, 1, 10, reserved=0x08000)
+    case.integer(vm.INT_MOV, 14, 1, listed=1, xi=0, reserved=0x1FFFF)
+    case.sync()
+
+    # fields that a class ignores
+    case.phase()
+    case.gather(15, 1, 10, vs3=15, func=5, scalar=1, scalar_value=3)
+    case.scatter(16, 2, 10, vs3=16, func=15, scalar=1, scalar_value=7)
+    case.load(17, [int_value(rng) for _ in range(128)], func=9, listed=1,
+              xi=3, vs1=17, scalar=1)
+    case.store(17, func=14, vd=17, listed=1, xi=1)
+    case.mask_load(4, random_mask(rng, 0.5), func=3, listed=1, vd=4)
+    case.integer(vm.INT_MOV, 18, 2, 31, xi=4, listed=1, scalar=1,
+                 scalar_value=0x12345678)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+
+# gather and scatter
+
+def pair_permutation(rng):
+    pairs = [(d, d + 16) for d in list(range(0, 16)) + list(range(32, 48))
+             + list(range(64, 80)) + list(range(96, 112))]
+    rng.shuffle(pairs)
+    values = []
+    for low, high in pairs:
+        values += [low, high]
+    return values
+
+
+def case_gather_scatter(case):
+    rng = case.rng
+    case.phase()
+    case.load_random([0, 1, 20], int_value)
+    case.load(2, [rng.randrange(128) for _ in range(128)])
+    case.load(3, [rng.randrange(128, 1 << 32) for _ in range(128)])
+    permutation = list(range(128))
+    rng.shuffle(permutation)
+    case.load(4, permutation)
+    halves = list(range(64)) * 2
+    rng.shuffle(halves)
+    case.load(5, halves)
+    case.load(6, pair_permutation(rng))
+    case.load(7, [0, 16] * 64)
+    case.load(8, [e + 128 * rng.randrange(1 << 25) for e in range(128)])
+    case.load_random(range(9, 20), int_value)
+    case.mask_load(0, random_mask(rng, 0.5))
+    case.mask_load(1, 1 << 100)
+    case.mask_load(2, random_mask(rng, 0.3))
+    case.sync()
+
+    case.phase()
+    case.gather(21, 0, 2)
+    case.gather(22, 1, 3)
+    case.gather(23, 0, 4, xi=0, listed=1)
+    case.gather(24, 1, 2, xi=1, listed=1)
+    case.gather(25, 0, 7)
+    case.gather(26, 0, 8, xi=2, listed=1)
+    case.scatter(9, 0, 4)
+    case.scatter(10, 1, 6)
+    case.scatter(11, 0, 3, xi=0, listed=1)
+    case.scatter(12, 1, 5)
+    case.scatter(13, 0, 7, xi=2, listed=1)
+    case.scatter(14, 1, 8)
+    case.scatter(15, 20, 2, xi=1, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # a destination equal to a source is refused
+    case.phase()
+    case.gather(0, 0, 2)
+    case.gather(2, 0, 2, xi=0, listed=1)
+    case.scatter(1, 1, 4)
+    case.scatter(4, 1, 4, xi=0, listed=1)
+    case.gather(27, 1, 6)
+    case.scatter(28, 27, 6)
+    case.gather(29, 28, 6)
+    case.sync()
+    case.phase()
+    case.check_registers([0, 1, 2, 4, 27, 28, 29])
+    case.sync()
+
+
+# load-store beats under back-pressure
+
+def case_lsu(case):
+    rng = case.rng
+    case.phase(load_gap=60, store_stall=60)
+    case.load_random(range(32), int_value)
+    case.sync()
+    case.phase(load_gap=60, store_stall=60)
+    case.check_registers()
+    case.sync()
+
+    case.phase(load_gap=40, store_stall=70)
+    for _ in range(12):
+        register = rng.randrange(32)
+        case.store(register)
+        case.load(register, [int_value(rng) for _ in range(128)])
+        case.store(register)
+        case.store(rng.randrange(32))
+    case.sync()
+
+    case.phase(no_gaps=True, load_gap=0, store_stall=0)
+    for register in range(8):
+        case.load(register, [int_value(rng) for _ in range(128)])
+        case.store(register)
+        case.integer(vm.INT_ADD, register + 8, register, register)
+        case.store(register + 8)
+    case.sync()
+
+    case.phase(load_gap=80, store_stall=10)
+    case.load_random(range(16, 24), int_value)
+    case.check_registers(range(16, 24))
+    case.sync()
+    case.phase(load_gap=10, store_stall=80)
+    case.check_registers()
+    case.sync()
+
+
+# masks and index registers
+
+def case_mask(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 12), int_value)
+    case.load_random(range(12, 32), fp_value)
+    case.sync()
+
+    case.phase()
+    case.mask_load(5, 0)
+    case.integer(vm.INT_ADD, 20, 1, 2, xi=5, listed=1)
+    case.fp(vm.FP_FMADD, 21, 12, 13, 14, xi=5, listed=1)
+    case.gather(22, 1, 2, xi=5, listed=1)
+    case.scatter(23, 1, 2, xi=5, listed=1)
+    case.mask_load(6, FULL_MASK)
+    case.integer(vm.INT_XOR, 24, 3, 4, xi=6, listed=1)
+    case.fp(vm.FP_FMUL, 25, 15, 16, xi=6, listed=1)
+    case.mask_load(7, random_mask(rng, 0.5))
+    case.integer(vm.INT_SUB, 26, 5, 6, xi=7, listed=1)
+    case.mask_load(7, random_mask(rng, 0.5))
+    case.integer(vm.INT_SUB, 27, 5, 6, xi=7, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # a mask load waits for the older micro-ops that read its register
+    case.phase(no_gaps=True)
+    case.mask_load(8, random_mask(rng, 0.9))
+    case.fp(vm.FP_FMADD, 28, 17, 18, 19, xi=8, listed=1)
+    case.mask_load(8, random_mask(rng, 0.5))
+    case.fp(vm.FP_FMADD, 29, 17, 18, 19, xi=8, listed=1)
+    case.mask_load(8, 1 << 127)
+    case.integer(vm.INT_MOV, 30, 7, xi=8, listed=1)
+    case.sync()
+
+    # sizes and places of lists
+    case.phase()
+    shapes = [1, 1 << 127, (1 << 64) | (1 << 63), 0x5555 << 48,
+              FULL_MASK ^ (1 << 64), FULL_MASK >> 1, FULL_MASK << 120 & FULL_MASK,
+              random_mask(rng, 0.1), random_mask(rng, 0.75), (1 << 16) - 1,
+              (1 << 9) - 1, (1 << 8) - 1, (1 << 7) - 1]
+    for position, mask in enumerate(shapes):
+        xi = (9 + position) % 16
+        case.mask_load(xi, mask)
+        case.integer(vm.INT_ADD, 20 + position % 8, 8 + position % 4, 0,
+                     xi=xi, listed=1, scalar=1, scalar_value=position + 1)
+        if position % 4 == 0:
+            case.gather(28 + position % 3, 9, 10, xi=xi, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+
+# configuration ring
+
+def ring_every_register(case, value):
+    for node in range(vm.NODES):
+        for register in range(8):
+            case.ring(node, 1, register, value)
+            case.ring(node, 0, register, 0xA5)
+
+
+def case_ring(case):
+    rng = case.rng
+    case.phase()
+    ring_every_register(case, 0xFF)
+    ring_every_register(case, 0x00)
+    for node in range(vm.NODES):
+        case.ring(node, 1, 0, 0x5A ^ node)
+    for node in range(vm.NODES):
+        case.ring(node, 0, 0, 0x00)
+    # frames that no node serves, and frames already served
+    case.ring(5, 0, 0, 0x3C)
+    case.ring(7, 1, 0, 0xC3)
+    case.ring(6, 0, 2, 0x99)
+    case.ring_frame_any(vm.ring_header(0, 1, 0, done=1), 0x77)
+    case.ring_frame_any(vm.ring_header(3, 0, 1, done=1), 0x66)
+    case.ring(0, 0, 0, 0)
+    case.sync()
+
+    case.phase()
+    case.load_random(range(0, 8), fp_value)
+    case.mask_load(0, random_mask(rng, 0.5))
+    case.mask_load(1, random_mask(rng, 0.3))
+    case.sync()
+    case.phase()
+    for k in range(24):
+        case.fp(k % 7, 8 + k % 24, *rng.sample(range(8), 3), xi=k % 2,
+                listed=1 if k % 3 else 0)
+    case.integer(vm.INT_MOV, 31, 0, xi=1, listed=1)
+    case.uop(vm.CLASS_ILLEGAL)
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        for register in range(1, 5):
+            case.ring(node, 0, register, 0)
+    case.sync()
+
+    # node 0 hold bit stops the micro-op port
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.sync()
+    case.phase(idle=200, blocked=300)
+    for k in range(6):
+        case.fp(vm.FP_FADD, 16 + k, k, k + 1)
+    case.ring(0, 0, 0, 0, delay=300)
+    case.ring(0, 1, 0, 0xFE, delay=300)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.ring(0, 0, 0)
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 1, 0)
+    case.ring(0, 0, 2, 0)
+    case.sync()
+
+
+# core reset
+
+def case_core_reset(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 16), fp_value)
+    case.load(16, [rng.randrange(128) for _ in range(128)])
+    for xi in range(4):
+        case.mask_load(xi, random_mask(rng, 0.5))
+    case.ring(1, 1, 0, 0x02)
+    case.sync()
+
+    # reset in mid-traffic
+    case.phase()
+    for k in range(12):
+        case.fp(k % 7, 20 + k % 8, *rng.sample(range(16), 3), xi=k % 4,
+                listed=k % 2)
+        if k % 3 == 0:
+            case.gather(28, 1, 16, xi=k % 4, listed=1)
+            case.store(rng.randrange(16))
+        if k % 4 == 1:
+            case.load(29, [fp_value(rng) for _ in range(128)])
+            case.mask_load(4 + k % 4, random_mask(rng, 0.5))
+    case.core_reset(delay=60, length=12)
+
+    # every port in the first cycle after the reset
+    case.phase(first_cycle=True)
+    case.integer(vm.INT_ADD, 14, 1, 2, xi=0, listed=1)
+    case.mask_load(5, 0)
+    case.fp(vm.FP_FMADD, 15, 1, 2, 3, xi=5, listed=1)
+    case.load(19, [fp_value(rng) for _ in range(128)])
+    case.store(3)
+    case.mask_load(6, random_mask(rng, 0.5))
+    case.fp(vm.FP_FMUL, 13, 4, 5, xi=6, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.ring(1, 0, 0)
+    case.sync()
+    case.phase()
+    case.load_random(range(20, 30), fp_value)
+    case.sync()
+    case.phase()
+    case.check_registers(range(20, 30))
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 1)
+    case.sync()
+
+    # status read in flight when the core reset begins
+    count = case.model.completed
+    assert 0 < count < 256
+    case.phase()
+    case.ring(0, 0, 1, expected=count, other=0)
+    case.core_reset(delay=10, length=30)
+    case.phase()
+    case.ring(0, 0, 2)
+    case.sync()
+
+    # status read sent during a core reset
+    case.phase()
+    case.ring(0, 0, 1, expected=0,
+              flags=RING_IN_CORE_RESET | RING_AFTER_CORE_RESET)
+    case.ring(2, 0, 1, expected=0, flags=RING_AFTER_CORE_RESET)
+    case.core_reset(delay=5, length=200)
+
+    # ring write during a core reset reloads after it
+    case.phase()
+    case.ring(0, 1, 0, 0x01, flags=RING_IN_CORE_RESET)
+    case.core_reset(delay=5, length=120)
+    case.phase(idle=200, blocked=300)
+    case.integer(vm.INT_ADD, 30, 1, 2)
+    case.ring(0, 0, 0, delay=300)
+    case.ring(0, 1, 0, 0x00, delay=300)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.ring(1, 0, 0)
+    case.sync()
+
+
+# ring reset
+
+def case_ring_reset(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 12), fp_value)
+    for xi in range(3):
+        case.mask_load(xi, random_mask(rng, 0.5))
+    for node, value in enumerate([0, 3, 2, 1, 3]):
+        case.ring(node, 1, 0, value)
+    case.sync()
+
+    # reset in mid-traffic with a frame on the ring
+    case.phase()
+    for k in range(40):
+        case.fp(k % 7, 12 + k % 20, *rng.sample(range(12), 3), xi=k % 3,
+                listed=1 if k % 4 else 0)
+    case.ring(2, 0, 0, delay=20)
+    case.ring_frame_any(vm.ring_header(3, 0, 0), 0, flags=RING_DROPPED)
+    case.ring_reset(after=2, length=5)
+    case.ring(1, 0, 0)
+    for node in range(vm.NODES):
+        case.ring(node, 0, 0)
+    case.ring(3, 1, 0, 0x01)
+    case.ring(3, 0, 0)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # a reset with no frame on the ring returns the core copies too
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.sync()
+    case.phase(idle=200, blocked=300)
+    for k in range(4):
+        case.integer(vm.INT_OR, 28 + k, k, k + 4)
+    case.ring_reset(after=0, length=3, delay=300)
+    case.ring(0, 0, 0)
+    case.sync()
+    case.phase()
+    case.check_registers(range(28, 32))
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 1)
+        case.ring(node, 0, 0)
+    case.sync()
+
+
+# review cases and the scoreboard
+
+def case_hazards(case):
+    rng = case.rng
+    case.phase()
+    case.load_random(range(0, 24), fp_value)
+    case.load(24, [rng.randrange(128) for _ in range(128)])
+    case.mask_load(0, (1 << 16) - 1)
+    case.mask_load(1, 1 << 8)
+    case.mask_load(2, random_mask(rng, 0.5))
+    case.mask_load(3, 1)
+    case.sync()
+
+    # dense in-place FMA at peak rate, elements e and e+64 share a word
+    case.phase(no_gaps=True)
+    case.fp(vm.FP_FMADD, 1, 1, 9, 10)
+    case.fp(vm.FP_FMADD, 2, 2, 11, 12)
+    case.fp(vm.FP_FMADD, 3, 3, 13, 14)
+    case.fp(vm.FP_FMADD, 1, 1, 9, 10)
+    case.fp(vm.FP_FNMADD, 4, 15, 4, 4)
+    case.sync()
+
+    # three-source streams on registers that share banks
+    case.phase(no_gaps=True)
+    for k in range(8):
+        case.fp(vm.FP_FMADD, 24 + k, k, k + 16, k + (16 if k % 2 else 0))
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # a single-source element behind dense FMAs in the same lane
+    case.phase(no_gaps=True)
+    for k in range(7):
+        case.fp(vm.FP_FMADD, 25 + k, k, k + 8, k + 16)
+    case.integer(vm.INT_MOV, 5, 23, xi=3, listed=1)
+    case.sync()
+
+    # short micro-ops behind long ones
+    case.phase(no_gaps=True)
+    case.fp(vm.FP_FADD, 6, 7, 8, xi=0, listed=1)
+    case.fp(vm.FP_FADD, 9, 10, 11, xi=1, listed=1)
+    case.fp(vm.FP_FMUL, 12, 13, 14)
+    case.integer(vm.INT_MOV, 15, 16, xi=3, listed=1)
+    case.integer(vm.INT_MOV, 16, 17, xi=3, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # read after write, write after read, write after write
+    case.phase()
+    case.load(24, [rng.randrange(256) for _ in range(128)])
+    case.fp(vm.FP_FADD, 20, 1, 2)
+    case.fp(vm.FP_FMUL, 21, 20, 3)
+    case.fp(vm.FP_FSUB, 1, 21, 20, xi=2, listed=1)
+    case.fp(vm.FP_FMADD, 22, 1, 20, 21)
+    case.integer(vm.INT_MOV, 20, 4, xi=0, listed=1)
+    case.integer(vm.INT_MOV, 20, 5, xi=1, listed=1)
+    case.store(20)
+    case.load(20, [fp_value(rng) for _ in range(128)])
+    case.fp(vm.FP_FADD, 23, 20, 22)
+    case.store(23)
+    case.load(23, [fp_value(rng) for _ in range(128)])
+    case.mask_load(2, random_mask(rng, 0.5))
+    case.fp(vm.FP_FMUL, 2, 23, 20, xi=2, listed=1)
+    case.scatter(3, 2, 24)
+    case.gather(4, 3, 24)
+    case.scatter(3, 4, 24, xi=2, listed=1)
+    case.fp(vm.FP_FADD, 5, 3, 4)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+
+# sustained workload and figures
+
+def case_workload(case):
+    rng = case.rng
+    case.phase(no_gaps=True, load_gap=0, store_stall=0)
+    case.load_random(range(0, 8), fp_value)
+    for register in range(8, 12):
+        case.load(register, [rng.randrange(128) for _ in range(128)])
+    for xi in range(4):
+        case.mask_load(xi, random_mask(rng, 0.5))
+    case.mask_load(4, 1 << 37)
+    case.sync()
+
+    case.phase(figure=FIGURE_LATENCY, idle=40)
+    case.gather(12, 0, 8, xi=4, listed=1)
+    case.sync()
+
+    case.phase(no_gaps=True, figure=FIGURE_EW)
+    functions = [vm.FP_FADD, vm.FP_FSUB, vm.FP_FMUL]
+    for k in range(96):
+        vs1, vs2 = rng.sample(range(8), 2)
+        case.fp(functions[k % 3], 12 + k % 20, vs1, vs2, xi=k % 4, listed=1)
+    case.sync()
+
+    case.phase(no_gaps=True, figure=FIGURE_GATHER)
+    for k in range(64):
+        case.gather(12 + k % 20, rng.randrange(8), 8 + k % 4, xi=(k + 1) % 4,
+                    listed=1)
+    case.sync()
+
+    case.phase(no_gaps=True, load_gap=0, store_stall=0)
+    case.check_registers()
+    case.sync()
+
+
+# random mix
+
+def case_random(case):
+    rng = case.rng
+    case.phase()
+    for register in range(32):
+        if register % 4 == 3:
+            case.load(register, [rng.randrange(256) for _ in range(128)])
+        elif register % 2:
+            case.load(register, [int_value(rng) for _ in range(128)])
+        else:
+            case.load(register, [fp_value(rng) for _ in range(128)])
+    for xi in range(16):
+        case.mask_load(xi, random_mask(rng, rng.choice([0.0, 0.1, 0.5, 0.9, 1.0])))
+    case.sync()
+
+    for _ in range(6):
+        case.phase(uop_gap=rng.choice([0, 10, 40]), load_gap=rng.choice([0, 30, 60]),
+                   store_stall=rng.choice([0, 30, 60]))
+        for _ in range(40):
+            choice = rng.random()
+            vd, vs1, vs2, vs3 = (rng.randrange(32) for _ in range(4))
+            xi = rng.randrange(16)
+            listed = rng.randrange(2)
+            scalar = 1 if rng.random() < 0.15 else 0
+            value = int_value(rng)
+            if choice < 0.3:
+                case.fp(rng.randrange(7), vd, vs1, vs2, vs3, xi=xi, listed=listed,
+                        scalar=scalar, scalar_value=value)
+            elif choice < 0.55:
+                case.integer(rng.randrange(15), vd, vs1, vs2, xi=xi,
+                             listed=listed, scalar=scalar, scalar_value=value)
+            elif choice < 0.65:
+                case.gather(vd, vs1, vs2, xi=xi, listed=listed)
+            elif choice < 0.72:
+                case.scatter(vd, vs1, rng.choice([3, 7, 11, 15]), xi=xi,
+                             listed=listed)
+            elif choice < 0.8:
+                case.load(vd, [int_value(rng) for _ in range(128)])
+            elif choice < 0.88:
+                case.store(vs1)
+            elif choice < 0.96:
+                case.mask_load(xi, random_mask(rng, rng.random()))
+            elif choice < 0.98:
+                case.fp(rng.randrange(7, 16), vd, vs1, vs2, vs3)
+            else:
+                case.uop(vm.CLASS_ILLEGAL, vd=vd)
+        case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+
+CASES = {
+    "fp": case_fp,
+    "int": case_int,
+    "gather_scatter": case_gather_scatter,
+    "lsu": case_lsu,
+    "mask": case_mask,
+    "ring": case_ring,
+    "core_reset": case_core_reset,
+    "ring_reset": case_ring_reset,
+    "hazards": case_hazards,
+    "workload": case_workload,
+    "random_1": case_random,
+    "random_2": case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for number, (name, build) in enumerate(CASES.items()):
+        case = Case(name, arguments.seed * 1000 + number)
+        build(case)
+        case.write(out / (name + ".hex"))
+        print("%-16s %6d records %5d micro-ops" % (name, len(case.lines), case.tag))
+
+
+if __name__ == "__main__":
+    main()
