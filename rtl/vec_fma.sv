@@ -1,0 +1,308 @@
+module vec_fma
+  import vec_pkg::*;
+(
+  input  logic        clk,
+  input  logic [3:0]  func,
+  input  logic [31:0] operand_a,
+  input  logic [31:0] operand_b,
+  input  logic [31:0] operand_c,
+  output logic [31:0] result
+);
+
+  localparam logic [31:0] ONE = 32'h3F80_0000;
+  localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
+  localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
+
+  // function mapping
+  logic        two_source;
+  logic        negate_product;
+  logic        negate_addend;
+  logic [31:0] multiplier_b;
+  logic [31:0] addend;
+
+  assign two_source = func == FP_FADD || func == FP_FSUB;
+  assign negate_product = func == FP_FNMSUB || func == FP_FNMADD;
+  assign negate_addend = func == FP_FMSUB || func == FP_FNMADD || func == FP_FSUB;
+  assign multiplier_b = two_source ? ONE : operand_b;
+
+  always_comb begin
+    addend = operand_c;
+    if (two_source) begin
+      addend = operand_b;
+    end else if (func == FP_FMUL) begin
+      addend = NEGATIVE_ZERO;
+    end
+  end
+
+  // unpack
+  logic        a_zero;
+  logic        b_zero;
+  logic        c_zero;
+  logic        a_inf;
+  logic        b_inf;
+  logic        c_inf;
+  logic        a_nan;
+  logic        b_nan;
+  logic        c_nan;
+  logic [23:0] a_mantissa;
+  logic [23:0] b_mantissa;
+  logic [23:0] c_mantissa;
+  logic [7:0]  c_exponent;
+  logic        product_sign;
+  logic        addend_sign;
+
+  assign a_zero = operand_a[30:0] == '0;
+  assign b_zero = multiplier_b[30:0] == '0;
+  assign c_zero = addend[30:0] == '0;
+  assign a_inf = operand_a[30:23] == 8'hFF && operand_a[22:0] == '0;
+  assign b_inf = multiplier_b[30:23] == 8'hFF && multiplier_b[22:0] == '0;
+  assign c_inf = addend[30:23] == 8'hFF && addend[22:0] == '0;
+  assign a_nan = operand_a[30:23] == 8'hFF && operand_a[22:0] != '0;
+  assign b_nan = multiplier_b[30:23] == 8'hFF && multiplier_b[22:0] != '0;
+  assign c_nan = addend[30:23] == 8'hFF && addend[22:0] != '0;
+  assign a_mantissa = {operand_a[30:23] != '0, operand_a[22:0]};
+  assign b_mantissa = {multiplier_b[30:23] != '0, multiplier_b[22:0]};
+  assign c_mantissa = {addend[30:23] != '0, addend[22:0]};
+  assign c_exponent = (addend[30:23] == '0) ? 8'd1 : addend[30:23];
+  assign product_sign = operand_a[31] ^ multiplier_b[31] ^ negate_product;
+  assign addend_sign = addend[31] ^ negate_addend;
+
+  // results that bypass the datapath
+  logic        special;
+  logic [31:0] special_value;
+  logic        invalid;
+
+  assign invalid = (a_inf && b_zero) || (a_zero && b_inf) || ((a_inf || b_inf) && c_inf && product_sign != addend_sign);
+
+  always_comb begin
+    special = 1'b1;
+    special_value = CANONICAL_NAN;
+    if (a_nan || b_nan || c_nan || invalid) begin
+      special_value = CANONICAL_NAN;
+    end else if (a_inf || b_inf) begin
+      special_value = {product_sign, 8'hFF, 23'd0};
+    end else if (c_inf) begin
+      special_value = {addend_sign, 8'hFF, 23'd0};
+    end else if (a_zero || b_zero) begin
+      if (c_zero) begin
+        special_value = {product_sign && addend_sign, 31'd0};
+      end else begin
+        special_value = {addend_sign, addend[30:0]};
+      end
+    end else begin
+      special = 1'b0;
+    end
+  end
+
+  // subnormal multiplicands are normalized here, so the product is always
+  // in [2^46, 2^48)
+  logic [4:0]        a_shift;
+  logic [4:0]        b_shift;
+  logic signed [9:0] a_exponent;
+  logic signed [9:0] b_exponent;
+
+  vec_leading_zeros #(.WIDTH(24)) u_a_zeros (
+    .value(a_mantissa),
+    .count(a_shift)
+  );
+
+  vec_leading_zeros #(.WIDTH(24)) u_b_zeros (
+    .value(b_mantissa),
+    .count(b_shift)
+  );
+
+  assign a_exponent = 10'(operand_a[30:23] == '0 ? 8'd1 : operand_a[30:23]) - 10'(a_shift);
+  assign b_exponent = 10'(multiplier_b[30:23] == '0 ? 8'd1 : multiplier_b[30:23]) - 10'(b_shift);
+
+  // stage 1
+  logic [23:0]       s1_a_mantissa;
+  logic [23:0]       s1_b_mantissa;
+  logic signed [9:0] s1_a_exponent;
+  logic signed [9:0] s1_b_exponent;
+  logic [23:0]       s1_c_mantissa;
+  logic [7:0]        s1_c_exponent;
+  logic              s1_c_zero;
+  logic              s1_product_sign;
+  logic              s1_addend_sign;
+  logic              s1_special;
+  logic [31:0]       s1_special_value;
+
+  always_ff @(posedge clk) begin
+    s1_a_mantissa <= a_mantissa << a_shift;
+    s1_b_mantissa <= b_mantissa << b_shift;
+    s1_a_exponent <= a_exponent;
+    s1_b_exponent <= b_exponent;
+    s1_c_mantissa <= c_mantissa;
+    s1_c_exponent <= c_exponent;
+    s1_c_zero <= c_zero;
+    s1_product_sign <= product_sign;
+    s1_addend_sign <= addend_sign;
+    s1_special <= special;
+    s1_special_value <= special_value;
+  end
+
+  // multiply
+  logic [47:0] product;
+
+  vec_fma_multiplier u_multiplier (
+    .multiplicand(s1_a_mantissa),
+    .multiplier(s1_b_mantissa),
+    .product(product)
+  );
+
+  // exponent difference
+  // The sum is framed on 74 bits with the product in bits 47:0. An addend
+  // more than 27 above the product is kept at the top, and the product then
+  // only rounds, so the frame follows the addend.
+  logic signed [10:0] product_exponent;
+  logic signed [10:0] difference;
+  logic signed [10:0] frame_exponent;
+  logic [6:0]         align_shift;
+  logic               align_out;
+  logic               underflow_zero;
+
+  assign product_exponent = 11'(s1_a_exponent) + 11'(s1_b_exponent) - 11'sd127;
+  assign difference = 11'(s1_c_exponent) - product_exponent;
+  assign underflow_zero = s1_c_zero && product_exponent < -11'sd26;
+
+  always_comb begin
+    if (s1_c_zero || difference <= 11'sd27) begin
+      frame_exponent = product_exponent;
+    end else begin
+      frame_exponent = 11'(s1_c_exponent) - 11'sd27;
+    end
+  end
+
+  always_comb begin
+    logic signed [10:0] distance;
+    distance = 11'sd27 - difference;
+    align_out = 1'b0;
+    align_shift = 7'd0;
+    if (distance >= 11'sd98) begin
+      align_out = 1'b1;
+      align_shift = 7'd98;
+    end else if (distance > 11'sd0) begin
+      align_shift = distance[6:0];
+    end
+  end
+
+  // align the addend
+  logic [97:0] aligned;
+  logic        addend_sticky;
+
+  assign aligned = {s1_c_mantissa, 74'd0} >> align_shift;
+  assign addend_sticky = align_out ? s1_c_mantissa != '0 : aligned[23:0] != '0;
+
+  // stage 2
+  logic [47:0]        s2_product;
+  logic [73:0]        s2_addend;
+  logic               s2_addend_sticky;
+  logic               s2_subtract;
+  logic               s2_product_sign;
+  logic               s2_addend_sign;
+  logic signed [10:0] s2_top_exponent;
+  logic               s2_special;
+  logic [31:0]        s2_special_value;
+
+  always_ff @(posedge clk) begin
+    s2_product <= product;
+    s2_addend <= aligned[97:24];
+    s2_addend_sticky <= addend_sticky;
+    s2_subtract <= s1_product_sign ^ s1_addend_sign;
+    s2_product_sign <= s1_product_sign;
+    s2_addend_sign <= s1_addend_sign;
+    s2_top_exponent <= frame_exponent + 11'sd27;
+    s2_special <= s1_special || underflow_zero;
+    s2_special_value <= s1_special ? s1_special_value : {s1_product_sign, 31'd0};
+  end
+
+  // add
+  // For a subtraction both differences are formed, and the one that is not
+  // negative is kept. Addend bits below the frame count as one less in the
+  // first difference, and they never occur when the addend is the larger.
+  logic [74:0] forward;
+  logic [73:0] reverse;
+  logic [74:0] addend_term;
+  logic        carry_in;
+  logic [73:0] magnitude;
+  logic        sum_sign;
+
+  assign addend_term = s2_subtract ? ~{1'b0, s2_addend} : {1'b0, s2_addend};
+  assign carry_in = s2_subtract && !s2_addend_sticky;
+  assign forward = {27'd0, s2_product} + addend_term + 75'(carry_in);
+  assign reverse = s2_addend - {26'd0, s2_product};
+
+  always_comb begin
+    if (s2_subtract && forward[74]) begin
+      magnitude = reverse[73:0];
+      sum_sign = s2_addend_sign;
+    end else begin
+      magnitude = forward[73:0];
+      sum_sign = s2_product_sign;
+    end
+  end
+
+  // normalization distance, limited at the subnormal boundary
+  logic [6:0]         leading_zeros;
+  logic signed [10:0] limit;
+  logic [6:0]         normalize_shift;
+  logic               exact_zero;
+
+  vec_leading_zeros #(.WIDTH(74)) u_sum_zeros (
+    .value(magnitude),
+    .count(leading_zeros)
+  );
+
+  assign limit = s2_top_exponent - 11'sd1;
+  assign normalize_shift = (limit < 11'(leading_zeros)) ? limit[6:0] : leading_zeros;
+  assign exact_zero = magnitude == '0 && !s2_addend_sticky;
+
+  // stage 3
+  logic [73:0]        s3_magnitude;
+  logic [6:0]         s3_shift;
+  logic signed [10:0] s3_top_exponent;
+  logic               s3_sign;
+  logic               s3_sticky;
+  logic               s3_special;
+  logic [31:0]        s3_special_value;
+
+  always_ff @(posedge clk) begin
+    s3_magnitude <= magnitude;
+    s3_shift <= normalize_shift;
+    s3_top_exponent <= s2_top_exponent;
+    s3_sign <= sum_sign && !exact_zero;
+    s3_sticky <= s2_addend_sticky;
+    s3_special <= s2_special;
+    s3_special_value <= s2_special_value;
+  end
+
+  // normalize and round
+  logic [73:0]        normalized;
+  logic signed [10:0] exponent;
+  logic               overflow;
+  logic [30:0]        truncated;
+  logic               guard;
+  logic               sticky;
+  logic               round_up;
+  logic [30:0]        rounded;
+
+  assign normalized = s3_magnitude << s3_shift;
+  assign exponent = s3_top_exponent - 11'(s3_shift);
+  assign overflow = normalized[73] && exponent > 11'sd254;
+  assign truncated = {normalized[73] ? exponent[7:0] : 8'd0, normalized[72:50]};
+  assign guard = normalized[49];
+  assign sticky = normalized[48:0] != '0 || s3_sticky;
+  assign round_up = guard && (sticky || truncated[0]);
+  assign rounded = truncated + 31'(round_up);
+
+  always_comb begin
+    if (s3_special) begin
+      result = s3_special_value;
+    end else if (overflow) begin
+      result = {s3_sign, 8'hFF, 23'd0};
+    end else begin
+      result = {s3_sign, rounded};
+    end
+  end
+
+endmodule
