@@ -142,12 +142,14 @@ module vec_fma
   end
 
   // multiply
-  logic [47:0] product;
+  logic [47:0] product_sum;
+  logic [47:0] product_carry;
 
   vec_fma_multiplier u_multiplier (
     .multiplicand(s1_a_mantissa),
     .multiplier(s1_b_mantissa),
-    .product(product)
+    .sum(product_sum),
+    .carry(product_carry)
   );
 
   // exponent difference
@@ -186,16 +188,42 @@ module vec_fma
     end
   end
 
-  // align the addend
+  // align the aligned_addend
   logic [97:0] aligned;
+  logic [73:0] aligned_addend;
   logic        addend_sticky;
+  logic        subtract;
 
   assign aligned = {s1_c_mantissa, 74'd0} >> align_shift;
+  assign aligned_addend = aligned[97:24];
   assign addend_sticky = align_out ? s1_c_mantissa != '0 : aligned[23:0] != '0;
+  assign subtract = s1_product_sign ^ s1_addend_sign;
+
+  // merge the aligned_addend into the carry-save product
+  // For a subtraction both differences are formed in the next stage, and the
+  // one that is not negative is kept. Addend bits below the frame count as one
+  // less in the first, and they never occur when the aligned_addend is the larger.
+  logic [74:0] product_sum_wide;
+  logic [74:0] product_carry_wide;
+  logic [74:0] addend_term;
+  logic [74:0] forward_sum;
+  logic [73:0] forward_carry;
+  logic [73:0] reverse_sum;
+  logic [72:0] reverse_carry;
+
+  assign product_sum_wide = {27'd0, product_sum};
+  assign product_carry_wide = {27'd0, product_carry};
+  assign addend_term = subtract ? ~{1'b0, aligned_addend} : {1'b0, aligned_addend};
+  assign forward_sum = product_sum_wide ^ product_carry_wide ^ addend_term;
+  assign forward_carry = (product_sum_wide[73:0] & product_carry_wide[73:0]) | (product_sum_wide[73:0] & addend_term[73:0]) | (product_carry_wide[73:0] & addend_term[73:0]);
+  assign reverse_sum = aligned_addend ^ ~product_sum_wide[73:0] ^ ~product_carry_wide[73:0];
+  assign reverse_carry = (aligned_addend[72:0] & ~product_sum_wide[72:0]) | (aligned_addend[72:0] & ~product_carry_wide[72:0]) | (~product_sum_wide[72:0] & ~product_carry_wide[72:0]);
 
   // stage 2
-  logic [47:0]        s2_product;
-  logic [73:0]        s2_addend;
+  logic [74:0]        s2_forward_sum;
+  logic [73:0]        s2_forward_carry;
+  logic [73:0]        s2_reverse_sum;
+  logic [72:0]        s2_reverse_carry;
   logic               s2_addend_sticky;
   logic               s2_subtract;
   logic               s2_product_sign;
@@ -205,10 +233,12 @@ module vec_fma
   logic [31:0]        s2_special_value;
 
   always_ff @(posedge clk) begin
-    s2_product <= product;
-    s2_addend <= aligned[97:24];
+    s2_forward_sum <= forward_sum;
+    s2_forward_carry <= forward_carry;
+    s2_reverse_sum <= reverse_sum;
+    s2_reverse_carry <= reverse_carry;
     s2_addend_sticky <= addend_sticky;
-    s2_subtract <= s1_product_sign ^ s1_addend_sign;
+    s2_subtract <= subtract;
     s2_product_sign <= s1_product_sign;
     s2_addend_sign <= s1_addend_sign;
     s2_top_exponent <= frame_exponent + 11'sd27;
@@ -217,24 +247,17 @@ module vec_fma
   end
 
   // add
-  // For a subtraction both differences are formed, and the one that is not
-  // negative is kept. Addend bits below the frame count as one less in the
-  // first difference, and they never occur when the addend is the larger.
   logic [74:0] forward;
   logic [73:0] reverse;
-  logic [74:0] addend_term;
-  logic        carry_in;
   logic [73:0] magnitude;
   logic        sum_sign;
 
-  assign addend_term = s2_subtract ? ~{1'b0, s2_addend} : {1'b0, s2_addend};
-  assign carry_in = s2_subtract && !s2_addend_sticky;
-  assign forward = {27'd0, s2_product} + addend_term + 75'(carry_in);
-  assign reverse = s2_addend - {26'd0, s2_product};
+  assign forward = s2_forward_sum + {s2_forward_carry, 1'b0} + 75'(s2_subtract && !s2_addend_sticky);
+  assign reverse = s2_reverse_sum + {s2_reverse_carry, 1'b1} + 74'd1;
 
   always_comb begin
     if (s2_subtract && forward[74]) begin
-      magnitude = reverse[73:0];
+      magnitude = reverse;
       sum_sign = s2_addend_sign;
     end else begin
       magnitude = forward[73:0];
@@ -242,24 +265,19 @@ module vec_fma
     end
   end
 
-  // normalization distance, limited at the subnormal boundary
-  logic [6:0]         leading_zeros;
-  logic signed [10:0] limit;
-  logic [6:0]         normalize_shift;
-  logic               exact_zero;
+  logic [6:0] leading_zeros;
+  logic       exact_zero;
 
   vec_leading_zeros #(.WIDTH(74)) u_sum_zeros (
     .value(magnitude),
     .count(leading_zeros)
   );
 
-  assign limit = s2_top_exponent - 11'sd1;
-  assign normalize_shift = (limit < 11'(leading_zeros)) ? limit[6:0] : leading_zeros;
   assign exact_zero = magnitude == '0 && !s2_addend_sticky;
 
   // stage 3
   logic [73:0]        s3_magnitude;
-  logic [6:0]         s3_shift;
+  logic [6:0]         s3_leading_zeros;
   logic signed [10:0] s3_top_exponent;
   logic               s3_sign;
   logic               s3_sticky;
@@ -268,13 +286,20 @@ module vec_fma
 
   always_ff @(posedge clk) begin
     s3_magnitude <= magnitude;
-    s3_shift <= normalize_shift;
+    s3_leading_zeros <= leading_zeros;
     s3_top_exponent <= s2_top_exponent;
     s3_sign <= sum_sign && !exact_zero;
     s3_sticky <= s2_addend_sticky;
     s3_special <= s2_special;
     s3_special_value <= s2_special_value;
   end
+
+  // normalization distance, limited at the subnormal boundary
+  logic signed [10:0] limit;
+  logic [6:0]         shift;
+
+  assign limit = s3_top_exponent - 11'sd1;
+  assign shift = (limit < 11'(s3_leading_zeros)) ? limit[6:0] : s3_leading_zeros;
 
   // normalize and round
   logic [73:0]        normalized;
@@ -286,8 +311,8 @@ module vec_fma
   logic               round_up;
   logic [30:0]        rounded;
 
-  assign normalized = s3_magnitude << s3_shift;
-  assign exponent = s3_top_exponent - 11'(s3_shift);
+  assign normalized = s3_magnitude << shift;
+  assign exponent = s3_top_exponent - 11'(shift);
   assign overflow = normalized[73] && exponent > 11'sd254;
   assign truncated = {normalized[73] ? exponent[7:0] : 8'd0, normalized[72:50]};
   assign guard = normalized[49];
