@@ -1,0 +1,151 @@
+module vec_uop_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [63:0] push_uop,
+  input  logic [31:0] push_scalar,
+  output logic        full,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [2:0]  head_class,
+  output logic [3:0]  head_func,
+  output logic [4:0]  head_vd,
+  output logic [4:0]  head_vs1,
+  output logic [4:0]  head_vs2,
+  output logic [4:0]  head_vs3,
+  output logic [3:0]  head_xi,
+  output logic        head_scalar_en,
+  output logic [13:0] head_tag,
+  output logic [31:0] head_scalar,
+  output logic        illegal,
+  output logic        overlap,
+  output logic        elementwise,
+  output logic        listed_op,
+  output logic        mask_load,
+  output logic        beats,
+  output logic        writes_vd,
+  output logic        reads_vs1,
+  output logic        reads_vs2,
+  output logic        reads_vs3,
+  output logic        reads_xi,
+  output logic        writes_xi
+);
+
+  // the head register and seven entries behind it make eight
+  localparam int ENTRIES = 7;
+  localparam int ENTRY_BITS = 32 + 1 + 47;
+
+  logic [ENTRY_BITS-1:0] entry [ENTRIES];
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] stored;
+  logic [3:0] total;
+
+  logic [ENTRY_BITS-1:0] incoming;
+  logic head_open;
+  logic from_entries;
+  logic bypass;
+  logic store;
+  logic [ENTRY_BITS-1:0] next_head;
+  logic [46:0] next_uop;
+  logic next_reserved;
+  logic [11:0] next_flags;
+
+  assign incoming = {push_scalar, |push_uop[63:47], push_uop[46:0]};
+  assign full = total == 4'd8;
+
+  // refill the head from the oldest entry, or straight from the port
+  assign head_open = !head_valid || pop;
+  assign from_entries = head_open && (stored != 3'd0);
+  assign bypass = head_open && (stored == 3'd0) && push;
+  assign store = push && !bypass;
+  assign next_head = from_entries ? entry[read_pointer] : incoming;
+  assign next_uop = next_head[46:0];
+  assign next_reserved = next_head[47];
+
+  vec_decode u_decode (
+    .op_class     (next_uop[2:0]),
+    .func         (next_uop[6:3]),
+    .vd           (next_uop[11:7]),
+    .vs1          (next_uop[16:12]),
+    .vs2          (next_uop[21:17]),
+    .listed       (next_uop[31]),
+    .scalar_en    (next_uop[32]),
+    .reserved_set (next_reserved),
+    .illegal      (next_flags[11]),
+    .overlap      (next_flags[10]),
+    .elementwise  (next_flags[9]),
+    .listed_op    (next_flags[8]),
+    .mask_load    (next_flags[7]),
+    .beats        (next_flags[6]),
+    .writes_vd    (next_flags[5]),
+    .reads_vs1    (next_flags[4]),
+    .reads_vs2    (next_flags[3]),
+    .reads_vs3    (next_flags[2]),
+    .reads_xi     (next_flags[1]),
+    .writes_xi    (next_flags[0])
+  );
+
+  // entries behind the head
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entry[write_pointer] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (store) begin
+        write_pointer <= (write_pointer == 3'(ENTRIES - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (from_entries) begin
+        read_pointer <= (read_pointer == 3'(ENTRIES - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      if (store && !from_entries) begin
+        stored <= stored + 3'd1;
+      end else if (from_entries && !store) begin
+        stored <= stored - 3'd1;
+      end
+    end
+  end
+
+  // head register with its decoded fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= from_entries || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_open) begin
+      head_class <= next_uop[2:0];
+      head_func <= next_uop[6:3];
+      head_vd <= next_uop[11:7];
+      head_vs1 <= next_uop[16:12];
+      head_vs2 <= next_uop[21:17];
+      head_vs3 <= next_uop[26:22];
+      head_xi <= next_uop[30:27];
+      head_scalar_en <= next_uop[32];
+      head_tag <= next_uop[46:33];
+      head_scalar <= next_head[79:48];
+      {illegal, overlap, elementwise, listed_op, mask_load, beats, writes_vd, reads_vs1, reads_vs2, reads_vs3, reads_xi, writes_xi} <= next_flags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else if (push && !pop) begin
+      total <= total + 4'd1;
+    end else if (pop && !push) begin
+      total <= total - 4'd1;
+    end
+  end
+
+endmodule
