@@ -1,0 +1,12 @@
+# Options that the router has beyond OpenROAD's, by step of the flow.
+proc tool_options {step} {
+  switch $step {
+    clock_tree {
+      # The tree builder spends skew on timing unless it is bounded.
+      return {-max_skew 20}
+    }
+    default {
+      return {}
+    }
+  }
+}
