@@ -1,0 +1,31 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/clock_tree.tcl
+
+read_physical
+load_stage 3_place {slow fast}
+
+# clock tree on M5 and above, skew bounded
+set detached [detach_macro_clocks]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  {*}[tool_options clock_tree]
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+reattach_macro_clocks $detached
+repair_clock_nets
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Hold inside a block reads a few ps worse in flat timing than alone.
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_cts
+save_stage 4_cts
