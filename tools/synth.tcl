@@ -50,13 +50,17 @@ foreach box $boxes {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree that synthesis would estimate must not shift the port paths.
+set_clock_latency 0 [all_clocks]
+
 # An instantiated clock gate stays even where its enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -removed $out/synth_removed.txt
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
