@@ -1,0 +1,79 @@
+{
+  "top": "vec_part",
+  "files": [
+    "rtl/vec_pkg.sv",
+    "rtl/vec_alu.sv",
+    "rtl/vec_bank_if.sv",
+    "rtl/vec_clock_gate.sv",
+    "rtl/vec_collector.sv",
+    "rtl/vec_fma.sv",
+    "rtl/vec_fma_multiplier.sv",
+    "rtl/vec_lane.sv",
+    "rtl/vec_leading_zeros.sv",
+    "rtl/vec_part.sv",
+    "rtl/vec_regfile_ram.sv",
+    "rtl/vec_ring_node.sv",
+    "rtl/vec_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lampang_vec_tb",
+    "files": [
+      "rtl/lampang_vec.sv",
+      "tb/lampang_vec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part_nw",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vec_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/vec_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,76 @@
+include = "signoff/vec_part.limits.toml"
+design = "designs/vec_part.json"
+
+[files]
+synth = "build/vec_part/1_synth.v"
+def = "build/vec_part/6_final.def"
+gds = "build/vec_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/vec_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/vec_part.sdc"]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# bank ports: 300 ps inside to the macro pins, 200 ps from the read register
+[[timing.port]]
+name = "bank_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.8]
+
+# operands: 250 ps inside to the collector register
+[[timing.port]]
+name = "opnd_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.75]
+
+# results: 200 ps from the result register
+[[timing.port]]
+name = "res_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.8]
+
+# ring: 40% of the ring period, as at the top
+[[timing.port]]
+name = "ring_in*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func", "shift"]
+output_pct = [0.0, 40.0]
+
+# resets and scan: half the period inside, the rest for the top
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched during layout; the RTL ties scan_out low"
