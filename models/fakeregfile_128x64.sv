@@ -24,8 +24,8 @@ module fakeregfile_128x64 (
   end
 
   // synchronous read, output held between reads
-  // Both clocks are one net in this design, so the write pins seen here are
-  // the ones sampled on the same edge. The real macro is undefined for a
+  // both clocks are one net in this design, so the write pins seen here are
+  // the ones sampled on the same edge. the real macro is undefined for a
   // read and write of one word on one edge, so the read returns unknown data.
   always_ff @(posedge rclk) begin
     if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin

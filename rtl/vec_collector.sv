@@ -43,7 +43,11 @@ module vec_collector
   end
 
   // issue the completed entry in the next cycle
-  logic [COLLECTOR_DEPTH-1:0] issue_entry;
+  // the entry select is kept once for each operand and once for the op and
+  // tag, so that no copy drives more than about 32 multiplexers.
+  localparam int SELECT_COPIES = OPERANDS + 1;
+
+  logic [COLLECTOR_DEPTH-1:0] issue_entry [SELECT_COPIES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,10 +58,12 @@ module vec_collector
   end
 
   always_ff @(posedge clk) begin
-    if (opnd_valid[0] && opnd_last[0]) begin
-      issue_entry <= opnd_entry[0 +: COLLECTOR_DEPTH];
-    end else begin
-      issue_entry <= opnd_entry[COLLECTOR_DEPTH +: COLLECTOR_DEPTH];
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      if (opnd_valid[0] && opnd_last[0]) begin
+        issue_entry[copy] <= opnd_entry[0 +: COLLECTOR_DEPTH];
+      end else begin
+        issue_entry[copy] <= opnd_entry[COLLECTOR_DEPTH +: COLLECTOR_DEPTH];
+      end
     end
   end
 
@@ -69,11 +75,17 @@ module vec_collector
     issue_b = '0;
     issue_c = '0;
     for (int entry = 0; entry < COLLECTOR_DEPTH; entry++) begin
-      if (issue_entry[entry]) begin
+      if (issue_entry[OPERANDS][entry]) begin
         issue_op = issue_op | entry_op[entry];
         issue_tag = issue_tag | entry_tag[entry];
+      end
+      if (issue_entry[0][entry]) begin
         issue_a = issue_a | operand[entry][0];
+      end
+      if (issue_entry[1][entry]) begin
         issue_b = issue_b | operand[entry][1];
+      end
+      if (issue_entry[2][entry]) begin
         issue_c = issue_c | operand[entry][2];
       end
     end

@@ -96,10 +96,8 @@ module vec_fma
 
   // subnormal multiplicands are normalized here, so the product is always
   // in [2^46, 2^48)
-  logic [4:0]        a_shift;
-  logic [4:0]        b_shift;
-  logic signed [9:0] a_exponent;
-  logic signed [9:0] b_exponent;
+  logic [4:0] a_shift;
+  logic [4:0] b_shift;
 
   vec_leading_zeros #(.WIDTH(24)) u_a_zeros (
     .value(a_mantissa),
@@ -111,27 +109,45 @@ module vec_fma
     .count(b_shift)
   );
 
-  assign a_exponent = 10'(operand_a[30:23] == '0 ? 8'd1 : operand_a[30:23]) - 10'(a_shift);
-  assign b_exponent = 10'(multiplier_b[30:23] == '0 ? 8'd1 : multiplier_b[30:23]) - 10'(b_shift);
+  // exponents
+  // the sum is framed on 74 bits with the product in bits 47:0, and the top
+  // exponent is the biased exponent of bit 73. the distance is how far the
+  // addend moves down from the top of the frame. both are formed from the
+  // raw exponents while the leading zeros are counted.
+  logic [7:0]         a_exponent;
+  logic [7:0]         b_exponent;
+  logic signed [10:0] raw_top;
+  logic signed [10:0] raw_distance;
+  logic [5:0]         product_shift;
+  logic signed [10:0] product_top;
+  logic signed [10:0] distance;
+
+  assign a_exponent = (operand_a[30:23] == '0) ? 8'd1 : operand_a[30:23];
+  assign b_exponent = (multiplier_b[30:23] == '0) ? 8'd1 : multiplier_b[30:23];
+  assign raw_top = 11'(a_exponent) + 11'(b_exponent) - 11'sd100;
+  assign raw_distance = raw_top - 11'(c_exponent);
+  assign product_shift = 6'(a_shift) + 6'(b_shift);
+  assign product_top = raw_top - 11'(product_shift);
+  assign distance = raw_distance - 11'(product_shift);
 
   // stage 1
-  logic [23:0]       s1_a_mantissa;
-  logic [23:0]       s1_b_mantissa;
-  logic signed [9:0] s1_a_exponent;
-  logic signed [9:0] s1_b_exponent;
-  logic [23:0]       s1_c_mantissa;
-  logic [7:0]        s1_c_exponent;
-  logic              s1_c_zero;
-  logic              s1_product_sign;
-  logic              s1_addend_sign;
-  logic              s1_special;
-  logic [31:0]       s1_special_value;
+  logic [23:0]        s1_a_mantissa;
+  logic [23:0]        s1_b_mantissa;
+  logic signed [10:0] s1_product_top;
+  logic signed [10:0] s1_distance;
+  logic [23:0]        s1_c_mantissa;
+  logic [7:0]         s1_c_exponent;
+  logic               s1_c_zero;
+  logic               s1_product_sign;
+  logic               s1_addend_sign;
+  logic               s1_special;
+  logic [31:0]        s1_special_value;
 
   always_ff @(posedge clk) begin
     s1_a_mantissa <= a_mantissa << a_shift;
     s1_b_mantissa <= b_mantissa << b_shift;
-    s1_a_exponent <= a_exponent;
-    s1_b_exponent <= b_exponent;
+    s1_product_top <= product_top;
+    s1_distance <= distance;
     s1_c_mantissa <= c_mantissa;
     s1_c_exponent <= c_exponent;
     s1_c_zero <= c_zero;
@@ -152,43 +168,34 @@ module vec_fma
     .carry(product_carry)
   );
 
-  // exponent difference
-  // The sum is framed on 74 bits with the product in bits 47:0. An addend
-  // more than 27 above the product is kept at the top, and the product then
-  // only rounds, so the frame follows the addend.
-  logic signed [10:0] product_exponent;
-  logic signed [10:0] difference;
-  logic signed [10:0] frame_exponent;
+  // frame
+  // an addend more than 27 above the product stays at the top of the frame,
+  // and the product then only rounds, so the frame follows the addend. a zero
+  // addend with a product below 2^-151 rounds to zero.
+  logic signed [10:0] top_exponent;
+  logic signed [10:0] limit;
+  logic [6:0]         limit_short;
   logic [6:0]         align_shift;
   logic               align_out;
   logic               underflow_zero;
 
-  assign product_exponent = 11'(s1_a_exponent) + 11'(s1_b_exponent) - 11'sd127;
-  assign difference = 11'(s1_c_exponent) - product_exponent;
-  assign underflow_zero = s1_c_zero && product_exponent < -11'sd26;
+  assign top_exponent = (s1_c_zero || s1_distance >= 11'sd0) ? s1_product_top : 11'(s1_c_exponent);
+  assign underflow_zero = s1_c_zero && s1_product_top < 11'sd1;
+  assign limit = top_exponent - 11'sd1;
+  assign limit_short = (limit > 11'sd127) ? 7'd127 : limit[6:0];
 
   always_comb begin
-    if (s1_c_zero || difference <= 11'sd27) begin
-      frame_exponent = product_exponent;
-    end else begin
-      frame_exponent = 11'(s1_c_exponent) - 11'sd27;
-    end
-  end
-
-  always_comb begin
-    logic signed [10:0] distance;
-    distance = 11'sd27 - difference;
     align_out = 1'b0;
     align_shift = 7'd0;
-    if (distance >= 11'sd98) begin
+    if (s1_distance >= 11'sd98) begin
       align_out = 1'b1;
       align_shift = 7'd98;
-    end else if (distance > 11'sd0) begin
-      align_shift = distance[6:0];
+    end else if (s1_distance > 11'sd0) begin
+      align_shift = s1_distance[6:0];
     end
   end
 
-  // align the aligned_addend
+  // align the addend
   logic [97:0] aligned;
   logic [73:0] aligned_addend;
   logic        addend_sticky;
@@ -199,10 +206,10 @@ module vec_fma
   assign addend_sticky = align_out ? s1_c_mantissa != '0 : aligned[23:0] != '0;
   assign subtract = s1_product_sign ^ s1_addend_sign;
 
-  // merge the aligned_addend into the carry-save product
-  // For a subtraction both differences are formed in the next stage, and the
-  // one that is not negative is kept. Addend bits below the frame count as one
-  // less in the first, and they never occur when the aligned_addend is the larger.
+  // merge the addend into the carry-save product
+  // for a subtraction both differences are formed in the next stage, and the
+  // one that is not negative is kept. addend bits below the frame count as one
+  // less in the first, and they never occur when the addend is the larger.
   logic [74:0] product_sum_wide;
   logic [74:0] product_carry_wide;
   logic [74:0] addend_term;
@@ -229,6 +236,7 @@ module vec_fma
   logic               s2_product_sign;
   logic               s2_addend_sign;
   logic signed [10:0] s2_top_exponent;
+  logic [6:0]         s2_limit;
   logic               s2_special;
   logic [31:0]        s2_special_value;
 
@@ -241,7 +249,8 @@ module vec_fma
     s2_subtract <= subtract;
     s2_product_sign <= s1_product_sign;
     s2_addend_sign <= s1_addend_sign;
-    s2_top_exponent <= frame_exponent + 11'sd27;
+    s2_top_exponent <= top_exponent;
+    s2_limit <= limit_short;
     s2_special <= s1_special || underflow_zero;
     s2_special_value <= s1_special ? s1_special_value : {s1_product_sign, 31'd0};
   end
@@ -279,6 +288,7 @@ module vec_fma
   logic [73:0]        s3_magnitude;
   logic [6:0]         s3_leading_zeros;
   logic signed [10:0] s3_top_exponent;
+  logic [6:0]         s3_limit;
   logic               s3_sign;
   logic               s3_sticky;
   logic               s3_special;
@@ -288,20 +298,15 @@ module vec_fma
     s3_magnitude <= magnitude;
     s3_leading_zeros <= leading_zeros;
     s3_top_exponent <= s2_top_exponent;
+    s3_limit <= s2_limit;
     s3_sign <= sum_sign && !exact_zero;
     s3_sticky <= s2_addend_sticky;
     s3_special <= s2_special;
     s3_special_value <= s2_special_value;
   end
 
-  // normalization distance, limited at the subnormal boundary
-  logic signed [10:0] limit;
+  // normalize, stopping at the subnormal boundary
   logic [6:0]         shift;
-
-  assign limit = s3_top_exponent - 11'sd1;
-  assign shift = (limit < 11'(s3_leading_zeros)) ? limit[6:0] : s3_leading_zeros;
-
-  // normalize and round
   logic [73:0]        normalized;
   logic signed [10:0] exponent;
   logic               overflow;
@@ -311,8 +316,13 @@ module vec_fma
   logic               round_up;
   logic [30:0]        rounded;
 
+  assign shift = (s3_leading_zeros <= s3_limit) ? s3_leading_zeros : s3_limit;
   assign normalized = s3_magnitude << shift;
-  assign exponent = s3_top_exponent - 11'(shift);
+  assign exponent = s3_top_exponent - 11'(s3_leading_zeros);
+
+  // round
+  // only a normalized result takes the exponent. a stop at the boundary
+  // leaves bit 73 clear and gives a subnormal encoding.
   assign overflow = normalized[73] && exponent > 11'sd254;
   assign truncated = {normalized[73] ? exponent[7:0] : 8'd0, normalized[72:50]};
   assign guard = normalized[49];

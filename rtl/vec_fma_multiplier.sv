@@ -5,8 +5,8 @@ module vec_fma_multiplier (
   output logic [47:0] carry
 );
 
-  // The product is left in carry-save form, and the final addition is merged
-  // with the addend in the next stage. Every row is non-negative and the
+  // the product is left in carry-save form, and the final addition is merged
+  // with the addend in the next stage. every row is non-negative and the
   // product is below 2^48, so carries out of bit 47 are always zero.
   localparam int ROWS = 24;
   localparam int LEVELS = 7;

@@ -9,7 +9,7 @@ module vec_leading_zeros #(
   localparam int LEVELS = $clog2(WIDTH);
   localparam int PADDED = 1 << LEVELS;
 
-  // The unused low end is filled with ones, so a zero value counts WIDTH.
+  // the unused low end is filled with ones, so a zero value counts WIDTH.
   logic [PADDED-1:0] padded;
 
   if (PADDED > WIDTH) begin : g_pad

@@ -195,7 +195,7 @@ module vec_ring_node #(
     end
   end
 
-  // The held values keep no reset, so a ring reset cannot change them while
+  // the held values keep no reset, so a ring reset cannot change them while
   // the core side may still be loading from them.
   always_ff @(posedge ring_clk) begin
     if (start) begin
@@ -205,7 +205,7 @@ module vec_ring_node #(
   end
 
   // synchronizers
-  // These keep no reset because each side must see the other's real level
+  // these keep no reset because each side must see the other's real level
   // after its own reset, or a served request could be served twice.
   vec_sync u_request_sync (
     .clk(core_clk),
@@ -229,7 +229,7 @@ module vec_ring_node #(
   );
 
   // core side of the handshake
-  // The acknowledge holds through a core reset, so that a request served just
+  // the acknowledge holds through a core reset, so that a request served just
   // before the reset is not served again while the ring side copies the snapshot.
   logic serve;
 
