@@ -69,6 +69,24 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
+# ring node handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.loaded"]
+reason = "four-phase handshake: request into the core, acknowledge and loaded back to the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_ctrl"]
+to = ["u_ring_node.ctrl"]
+reason = "held in the ring domain from the request until the acknowledge falls; the core copy loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.status_copy"]
+reason = "held in the core domain while the acknowledge is high; the ring copy loads on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
