@@ -1,10 +1,8 @@
 SYNTH_TOOL := gatesyn
-PNR_TOOL := laypnr
-SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # salts the stamps, so a new tool release redoes the stages
-TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(EQUIV_TOOL) --version; $(PNR_TOOL) -version 2>&1 | head -1)
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(EQUIV_TOOL) --version)
 
 # $(call synthesize,TOP,OUT,SDC,BLACKBOXES,FILES)
 define synthesize
