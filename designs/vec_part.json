@@ -53,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_part_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fp",
+      "+test=int",
+      "+test=mask",
+      "+test=gather_scatter",
+      "+test=lsu",
+      "+test=hazards",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
