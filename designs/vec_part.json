@@ -44,6 +44,16 @@
     "top": "lampang_vec_tb",
     "files": [
       "rtl/lampang_vec.sv",
+      "rtl/vec_compressor.sv",
+      "rtl/vec_decode.sv",
+      "rtl/vec_dispatch.sv",
+      "rtl/vec_elem_gen.sv",
+      "rtl/vec_index_store.sv",
+      "rtl/vec_issue.sv",
+      "rtl/vec_mask_buffer.sv",
+      "rtl/vec_scoreboard.sv",
+      "rtl/vec_slot_table.sv",
+      "rtl/vec_uop_queue.sv",
       "tb/lampang_vec_tb.sv"
     ],
     "inc": [],

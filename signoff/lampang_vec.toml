@@ -1,0 +1,71 @@
+include = "signoff/lampang_vec.limits.toml"
+design = "designs/lampang_vec.json"
+patience = 3
+
+[files]
+synth = "build/lampang_vec/1_synth.v"
+def = "build/lampang_vec/6_final.def"
+gds = "build/lampang_vec/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/lampang_vec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/lampang_vec.sdc"]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# resets and scan: a fifth of the period outside, half inside each partition
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "vec_part"
+lef = "build/vec_part/vec_part.lef"
+gds = "build/vec_part/6_final.gds"
+lib = { slow = "build/vec_part/vec_part_SS.lib", typical = "build/vec_part/vec_part_TT.lib", fast = "build/vec_part/vec_part_FF.lib" }
+
+# ring master handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.request", "u_ring_master.acknowledge", "u_ring_master.loaded"]
+reason = "four-phase handshake: request into the core, acknowledge and loaded back to the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.held_ctrl"]
+to = ["u_ring_master.ctrl"]
+reason = "held in the ring domain from the request until the acknowledge falls; the core copy loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.snapshot"]
+to = ["u_ring_master.status_copy"]
+reason = "held in the core domain while the acknowledge is high; the ring copy loads on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched during layout; the RTL ties scan_out low"
