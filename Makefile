@@ -80,11 +80,19 @@ ci:
 	signoff run signoff/lampang_vec.toml --early $(BUILD)/lampang_vec/1_synth.v
 	$(MAKE) floorplan-check
 
+# Each level is signed off whole, the partition first; a failing check does
+# not stop the ones after it, and the target fails at the end.
+SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/flat_timing.py scripts/floorplan_figures.py
+
 signoff:
 	$(MAKE) layout-part
-	signoff run signoff/vec_part.toml
-	$(MAKE) layout-top
-	signoff run signoff/lampang_vec.toml
+	status=0; \
+	signoff run signoff/vec_part.toml || status=1; \
+	$(MAKE) layout-top || exit 1; \
+	signoff run signoff/lampang_vec.toml || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do python3 $$script || status=1; done; \
+	sh tools/xcheck.sh || status=1; \
+	exit $$status
 
 model:
 	python3 model/performance.py
