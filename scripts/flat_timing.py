@@ -42,8 +42,8 @@ def macro_libraries(corner, given):
                 continue
             lib = macro.get("lib") or {}
             chosen = lib.get(corner) or lib.get(CORNERS[corner]) or lib.get("typical")
-            found[name] = ROOT / chosen if chosen else os.path.expandvars(f"{KIT}/{name}.lib")
-    return [need(os.path.expandvars(str(path)), f"the Liberty of a macro at {corner}") for path in found.values()]
+            found[name] = ROOT / os.path.expandvars(chosen) if chosen else os.path.expandvars(f"{KIT}/{name}.lib")
+    return [need(ROOT / os.path.expandvars(str(path)), f"the Liberty of a macro at {corner}") for path in found.values()]
 
 
 def modes(given):

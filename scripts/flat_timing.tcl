@@ -288,26 +288,33 @@ foreach {check delay} {setup max hold min} {
     close $report
     break
   }
+  # Querying a pin's arrival can redo the search and free the paths, so
+  # everything is copied out of them first.
+  set rows {}
   foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
-    set points [get_property $end points]
-    set first [get_full_name [get_property [lindex $points 0] pin]]
-    set last [get_full_name [get_property [lindex $points end] pin]]
-    set start [partition_of $first]
-    set stop [partition_of $last]
-    set launch [ps [$end source_clk_latency]]
     set target [$end target_clk_path]
+    set startpoint [get_property $end startpoint]
+    set first [get_full_name $startpoint]
     if {$target eq "NULL" || [$end is_output_delay] || ![string match */* $first]} {
       continue
     }
-    set capture [ps [$target arrival]]
-    set arrival [ps [$end data_arrival_time]]
-    set setup [ps [$end margin]]
+    set points [get_property $end points]
+    lappend rows [list $startpoint [lmap point $points {get_full_name [get_property $point pin]}] \
+      [lmap point $points {get_property $point arrival}] [ps [$target arrival]] [ps [$end data_arrival_time]] \
+      [ps [$end margin]] [get_property $end slack]]
+  }
+  foreach row $rows {
+    lassign $row startpoint names arrivals capture arrival setup slack
+    set first [get_full_name $startpoint]
+    set last [lindex $names end]
+    set start [partition_of $first]
+    set stop [partition_of $last]
+    set launch [clock_arrival [lindex [clock_pins [get_cells -of_objects $startpoint]] 0]]
     set exit_time $launch
     set entry_time $arrival
     set exit_port ""
     set entry_port ""
-    set names [lmap point $points {get_full_name [get_property $point pin]}]
-    foreach point $points name $names following [lrange $names 1 end] {
+    foreach name $names time $arrivals following [lrange $names 1 end] {
       if {![dict exists $inside_port $name]} {
         continue
       }
@@ -316,10 +323,10 @@ foreach {check delay} {setup max hold min} {
                         && [lindex [dict get $inside_port $following] 1] eq "input")}]
       if {$direction eq "output" && $exit_port eq "" && [partition_of $name] eq $start && $leaves} {
         set exit_port $port
-        set exit_time [get_property $point arrival]
+        set exit_time $time
       } elseif {$direction eq "input" && [partition_of $name] eq $stop} {
         set entry_port $port
-        set entry_time [get_property $point arrival]
+        set entry_time $time
       }
     }
     set outside [expr {$start eq "top" ? 0.0 : $exit_time - $launch}]
@@ -327,7 +334,6 @@ foreach {check delay} {setup max hold min} {
     set top [expr {$entry_time - $exit_time + $launch - $capture + ($stop eq "top" ? $setup : 0.0)}]
     set out_budget [expr {$start eq "top" ? 0 : [budget $exit_port output]}]
     set in_budget [expr {$stop eq "top" ? 0 : [budget $entry_port input]}]
-    set slack [get_property $end slack]
     puts $report [format "%8.1f  %-40s %-40s  partition out %6.1f (%s)  top %6.1f  partition in %6.1f (%s)" \
       $slack $first $last $outside $out_budget $top $inside $in_budget]
     if {$out_budget ne "" && $in_budget ne ""} {
