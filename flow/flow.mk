@@ -9,7 +9,11 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 part_settings = DESIGN=vec_part BUILD_DIR=$(PART) NETLIST=$(PART)/1_synth.v \
   SDC=constraints/vec_part.sdc THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan-part place-part cts-part route-part layout-part abstract-part floorplan-check picture-part
+top_settings = DESIGN=lampang_vec BUILD_DIR=$(TOP) NETLIST=$(TOP)/1_synth.v \
+  SDC=constraints/lampang_vec.sdc THREADS=$(LAYOUT_THREADS) BLOCKS=vec_part BLOCK_VIEWS=$(BUILD)
+
+.PHONY: floorplan-part place-part cts-part abstract-part floorplan-check picture-part \
+  floorplan-top place-top picture-top
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.v constraints/vec_part.sdc flow/vec_part/2_floorplan.tcl \
   flow/vec_part/pins.tcl $(FLOW_COMMON)
@@ -23,9 +27,30 @@ $(PART)/3_place.def $(PART)/3_place.v: $(PART)/3_place.odb
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/vec_part/4_cts.tcl
 	$(call layout,$(part_settings),flow/vec_part/4_cts.tcl,$(PART)/4_cts.log)
 
+# The partition's abstract: a LEF and a timing view a corner, each corner
+# in a session of its own.
+PART_ABSTRACT_STAGE ?= 4_cts
+PART_VIEWS := $(PART)/vec_part.lef $(PART)/vec_part_SS.lib $(PART)/vec_part_TT.lib $(PART)/vec_part_FF.lib
+
+$(PART_VIEWS) &: $(PART)/$(PART_ABSTRACT_STAGE).odb flow/vec_part/7_abstract.tcl
+	$(call layout,$(part_settings) ABSTRACT_SOURCE=$(PART_ABSTRACT_STAGE) CORNER=slow,flow/vec_part/7_abstract.tcl,$(PART)/7_abstract_slow.log)
+	$(call layout,$(part_settings) ABSTRACT_SOURCE=$(PART_ABSTRACT_STAGE) CORNER=typical,flow/vec_part/7_abstract.tcl,$(PART)/7_abstract_typical.log)
+	$(call layout,$(part_settings) ABSTRACT_SOURCE=$(PART_ABSTRACT_STAGE) CORNER=fast,flow/vec_part/7_abstract.tcl,$(PART)/7_abstract_fast.log)
+
+# top
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v constraints/lampang_vec.sdc flow/lampang_vec/2_floorplan.tcl \
+  $(PART_VIEWS) $(FLOW_COMMON)
+	$(call layout,$(top_settings),flow/lampang_vec/2_floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/lampang_vec/3_place.tcl
+	$(call layout,$(top_settings),flow/lampang_vec/3_place.tcl,$(TOP)/3_place.log)
+
 floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 cts-part: $(PART)/4_cts.odb
+abstract-part: $(PART_VIEWS)
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
 
 floorplan-check: $(PART)/3_place.odb
 	$(call layout,DB=$<,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
@@ -33,6 +58,12 @@ floorplan-check: $(PART)/3_place.odb
 # picture of the last partition stage written as DEF
 PART_PICTURE_DEF ?= $(PART)/3_place.def
 
+TOP_PICTURE_DEF ?= $(TOP)/3_place.def
+
 picture-part: $(PART_PICTURE_DEF)
 	DEF=$< IMAGE=$(PART)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
 	  > $(PART)/picture.log 2>&1 || { tail -20 $(PART)/picture.log; exit 1; }
+
+picture-top: $(TOP_PICTURE_DEF) $(PART)/vec_part.lef
+	DEF=$< BLOCK_LEFS=$(PART)/vec_part.lef IMAGE=$(TOP)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }

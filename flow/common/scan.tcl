@@ -235,9 +235,10 @@ proc stitch_chain {index flops} {
   return [llength $ordered]
 }
 
-# Four core chains cut from one snake through the core flops, so each
-# covers a band of the die, and one chain of the ring clock's flops.
-proc stitch_scan_chains {core_clock ring_clock core_chains strip} {
+# Core chains cut from one snake through the core flops, so each covers a
+# band of the die, then one chain of the ring clock's flops; the first takes
+# scan_in[first].
+proc stitch_scan_chains {core_clock ring_clock first core_chains strip} {
   set core {}
   set ring {}
   set ::scan_entries {}
@@ -261,9 +262,9 @@ proc stitch_scan_chains {core_clock ring_clock core_chains strip} {
   set lengths {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set part [lrange $core [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    lappend lengths [stitch_chain $chain $part]
+    lappend lengths [stitch_chain [expr {$first + $chain}] $part]
   }
-  lappend lengths [stitch_chain $core_chains [snake_order $ring $strip]]
+  lappend lengths [stitch_chain [expr {$first + $core_chains}] [snake_order $ring $strip]]
   puts "scan: chain lengths $lengths"
   return $lengths
 }

@@ -59,9 +59,9 @@ proc read_timing {corners} {
     }
   }
 
-  # The kit's fractional drives crowd the pins; its scan flops, clock gates
-  # and DFFHQx4 are placed by script alone.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  # The kit's fractional drives crowd the pins; clock gates and DFFHQx4
+  # come from synthesis alone.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
 # hardened blocks read by the top
@@ -69,9 +69,10 @@ set block_lefs {}
 set block_libs {slow {} typical {} fast {}}
 if {[info exists ::env(BLOCKS)]} {
   foreach block $::env(BLOCKS) {
-    lappend block_lefs build/$block/$block.lef
+    set views $::env(BLOCK_VIEWS)/$block
+    lappend block_lefs $views/$block.lef
     foreach corner {slow typical fast} {
-      dict lappend block_libs $corner build/$block/${block}_[dict get $corner_tags $corner].lib
+      dict lappend block_libs $corner $views/${block}_[dict get $corner_tags $corner].lib
     }
   }
 }

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # rough placement, only to stitch the chains by location
 global_placement -density 0.60
 set strip [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
-stitch_scan_chains core_clk ring_clk 4 $strip
+stitch_scan_chains core_clk ring_clk 0 4 $strip
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density 0.60

@@ -5,11 +5,12 @@ source flow/common/clock_tree.tcl
 read_physical
 load_stage 3_place {slow fast}
 
-# clock tree on M5 and above, skew bounded
+# Clock tree on M5 and above, skew bounded. Its buffers are LVT, because
+# the 5% derate on a slower tree's insertion costs more than their leakage.
 set detached [detach_macro_clocks]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   {*}[tool_options clock_tree]
-set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 reattach_macro_clocks $detached
 repair_clock_nets
 detailed_placement
@@ -22,7 +23,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Hold inside a block reads a few ps worse in flat timing than alone.
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+repair_timing -setup -hold -setup_margin 10 -hold_margin 5
 detailed_placement
 check_placement
 

@@ -1,0 +1,126 @@
+source flow/common/setup.tcl
+source flow/common/cluster.tcl
+source flow/common/scan.tcl
+
+read_physical
+read_timing {slow fast}
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC)
+set_layer_parasitics
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# outline from the partition's abstract: two columns either side of the
+# spine, each partition's origin on the M4 grid so its pins meet tracks
+set partition [[ord::get_db] findMaster vec_part]
+set part_width [microns [$partition getWidth]]
+set part_height [microns [$partition getHeight]]
+set margin 1.08
+set south_y [snap_up $margin $m4_pitch]
+set north_y [snap_up [expr {$south_y + $part_height + $column_channel}] $m4_pitch]
+set west_x $margin
+set east_x [snap_up [expr {$west_x + $part_width + $spine_width}] $site_width]
+set core_width [snap_up [expr {$east_x + $part_width - $margin}] $site_width]
+set core_height [snap_up [expr {$north_y + $part_height - $margin}] $row_height]
+set width [expr {$core_width + 2 * $margin}]
+set height [expr {$core_height + 2 * $margin}]
+puts [format "top %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um" \
+  $width $height [expr {$width / $height}] $part_width $part_height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# The west column is mirrored, so every partition's pins face the spine.
+foreach {name x y orientation} [list \
+    u_part_nw $west_x $north_y MY u_part_sw $west_x $south_y MY \
+    u_part_ne $east_x $north_y R0 u_part_se $east_x $south_y R0] {
+  place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Index SRAMs at the north end of the spine, pins facing each other across a
+# channel, and rows above them for the micro-op and mask inputs.
+set sram_width 8.36
+set sram_height 33.6
+set sram_channel 5.4
+set input_rows 5.4
+set pin_offset 0.060
+set spine_middle [expr {$west_x + $part_width + $spine_width / 2.0}]
+set core_top [expr {$height - $margin}]
+set sram_pin [expr {[snap_down [expr {$core_top - $input_rows - $pin_offset - $m4_offset}] $m4_pitch] + $m4_offset}]
+set sram_y [expr {$sram_pin + $pin_offset - $sram_height}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 2} {
+  error "expected two index SRAMs, found [llength $srams]"
+}
+foreach name $srams x [list [expr {$spine_middle - $sram_channel / 2.0 - $sram_width}] [expr {$spine_middle + $sram_channel / 2.0}]] \
+    orientation {MY R0} {
+  place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $sram_y]] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# rows and taps; the channel between the SRAMs is kept for their pins
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+set dbu [$block getDbUnitsPerMicron]
+set channel [odb::dbBlockage_create $block \
+  [expr {round(($spine_middle - $sram_channel / 2.0) * $dbu)}] [expr {round($sram_y * $dbu)}] \
+  [expr {round(($spine_middle + $sram_channel / 2.0) * $dbu)}] [expr {round(($sram_y + $sram_height) * $dbu)}]]
+$channel setSoft
+
+# ports: sequencer north and load-store south, both at the spine; ring,
+# its clock and reset and scan west, in the channel between the partitions
+set spine_west [expr {$west_x + $part_width + 1.0}]
+set spine_east [expr {$east_x - 1.0}]
+set north_ports [concat [get_ports sq_*] [get_ports {core_clk core_rst_n}]]
+set west_ports [concat [get_ports ring_*] [get_ports scan_*]]
+set_io_pin_constraint -pin_names $north_ports -region [format "top:%.3f-%.3f" $spine_west $spine_east]
+set_io_pin_constraint -pin_names [get_ports ls_*] -region [format "bottom:%.3f-%.3f" $spine_west $spine_east]
+set_io_pin_constraint -pin_names $west_ports \
+  -region [format "left:%.3f-%.3f" [expr {$south_y + $part_height + 0.5}] [expr {$north_y - 0.5}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# Power grid: rails and M5 in the rows, M7 straps over everything that land
+# on the partitions' M6 supply pins, and M8 and M9 over the whole die.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vec_part
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# signal routing on M2 to M7; M6 over a partition is open in its bands alone
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
+
+swap_scan_flops
+
+check_macros
+check_supplies -floorplanning
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,27 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+read_physical
+load_stage 2_floorplan {slow fast}
+set block [ord::get_db_block]
+
+# rough placement, only to stitch the top's own chains 20 to 24 by location
+global_placement -density 0.60
+set strip [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
+stitch_scan_chains core_clk ring_clk 20 4 $strip
+
+# timing-driven placement with the chains in
+global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+check_macros
+check_supplies
+check_constrained
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place
+write_views 3_place
