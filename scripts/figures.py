@@ -57,7 +57,8 @@ def run(name, body):
 def need(path, what):
     path = pathlib.Path(path)
     if not path.is_file() or path.stat().st_size == 0:
-        raise CannotRun(f"{what} is missing: {path}")
+        shown = path.absolute().relative_to(ROOT) if path.absolute().is_relative_to(ROOT) else path
+        raise CannotRun(f"{what} is missing: {shown}")
     return path
 
 
