@@ -90,7 +90,6 @@ foreach instance $partitions {
 }
 
 # constraints of the mode, as sign-off reads them
-source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
@@ -288,8 +287,8 @@ foreach {check delay} {setup max hold min} {
     close $report
     break
   }
-  # Querying a pin's arrival can redo the search and free the paths, so
-  # everything is copied out of them first.
+  # a pin's arrival can redo the search and free the paths, so everything
+  # is copied out of them first
   set rows {}
   foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
     set target [$end target_clk_path]
