@@ -95,4 +95,4 @@ signoff:
 	exit $$status
 
 model:
-	python3 model/performance.py
+	python3 model/perf_model.py
