@@ -12,7 +12,7 @@ part_settings = DESIGN=vec_part BUILD_DIR=$(PART) NETLIST=$(PART)/1_synth.v \
 top_settings = DESIGN=lampang_vec BUILD_DIR=$(TOP) NETLIST=$(TOP)/1_synth.v \
   SDC=constraints/lampang_vec.sdc THREADS=$(LAYOUT_THREADS) BLOCKS=vec_part BLOCK_VIEWS=$(BUILD)
 
-.PHONY: floorplan-part place-part cts-part abstract-part floorplan-check picture-part \
+.PHONY: floorplan-part place-part cts-part route-part layout-part abstract-part floorplan-check picture-part \
   floorplan-top place-top picture-top
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.v constraints/vec_part.sdc flow/vec_part/2_floorplan.tcl \
@@ -27,9 +27,30 @@ $(PART)/3_place.def $(PART)/3_place.v: $(PART)/3_place.odb
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/vec_part/4_cts.tcl
 	$(call layout,$(part_settings),flow/vec_part/4_cts.tcl,$(PART)/4_cts.log)
 
+$(PART)/5_1_global_route.odb: $(PART)/4_cts.odb flow/vec_part/5_1_global_route.tcl
+	$(call layout,$(part_settings),flow/vec_part/5_1_global_route.tcl,$(PART)/5_1_global_route.log)
+
+$(PART)/5_2_detail_route.odb: $(PART)/5_1_global_route.odb flow/vec_part/5_2_detail_route.tcl
+	$(call layout,$(part_settings),flow/vec_part/5_2_detail_route.tcl,$(PART)/5_2_detail_route.log)
+
+$(PART)/6_final.odb: $(PART)/5_2_detail_route.odb flow/vec_part/6_final.tcl
+	$(call layout,$(part_settings),flow/vec_part/6_final.tcl,$(PART)/6_final.log)
+
+$(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
+
+# the GDS merge; the banks have no layout and stay black boxes
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART)/6_final.gds: $(PART)/6_final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd design=$< -rd stream=$@ -rd lefs="$(KIT_LEFS)" \
+	  -rd cells="$(KIT_GDS)" -rd empty="fakeregfile_.*" > $(PART)/6_gds.log 2>&1 || { tail -20 $(PART)/6_gds.log; exit 1; }
+
 # The partition's abstract: a LEF and a timing view a corner, each corner
 # in a session of its own.
-PART_ABSTRACT_STAGE ?= 4_cts
+PART_ABSTRACT_STAGE ?= 6_final
 PART_VIEWS := $(PART)/vec_part.lef $(PART)/vec_part_SS.lib $(PART)/vec_part_TT.lib $(PART)/vec_part_FF.lib
 
 $(PART_VIEWS) &: $(PART)/$(PART_ABSTRACT_STAGE).odb flow/vec_part/7_abstract.tcl
@@ -48,6 +69,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/lampang_vec/3_place.tcl
 floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 cts-part: $(PART)/4_cts.odb
+route-part: $(PART)/5_2_detail_route.odb
+layout-part: $(PART)/6_final.gds $(PART_VIEWS)
 abstract-part: $(PART_VIEWS)
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
@@ -56,7 +79,7 @@ floorplan-check: $(PART)/3_place.odb
 	$(call layout,DB=$<,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
 
 # picture of the last partition stage written as DEF
-PART_PICTURE_DEF ?= $(PART)/3_place.def
+PART_PICTURE_DEF ?= $(PART)/6_final.def
 
 TOP_PICTURE_DEF ?= $(TOP)/3_place.def
 

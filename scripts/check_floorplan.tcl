@@ -46,10 +46,10 @@ if {$routed} {
   } else {
     fail [format "utilization %.1f%% of the core, target 54%% within 3 points" $utilization]
   }
-} elseif {$utilization <= 50.0} {
-  pass [format "utilization %.1f%% before the tree and repair, room left for 54%%" $utilization]
+} elseif {$utilization <= 51.0} {
+  pass [format "utilization %.1f%% before the tree and repair, which add about 3 points toward 54%%" $utilization]
 } else {
-  fail [format "utilization %.1f%% before the tree and repair leaves no room under 54%%" $utilization]
+  fail [format "utilization %.1f%% before the tree and repair, over the 51%% that leaves room for them under 54%%" $utilization]
 }
 
 # banks: four, two columns at the east edge, pins facing west
@@ -439,6 +439,23 @@ proc net_driver {net} {
   return ""
 }
 
+# cells with one input and one output: buffers and inverters of any name
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
 # the next scan input, or scan output port, that a net reaches through
 # buffers and inverters
 proc chain_step {net} {
@@ -462,8 +479,12 @@ proc chain_step {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         set flop $inst
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[is_repeater $inst] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
       }
     }
   }

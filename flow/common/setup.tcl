@@ -77,6 +77,27 @@ if {[info exists ::env(BLOCKS)]} {
   }
 }
 
+# A strip of M5 along each macro's pin edge stays free of signal wires, so
+# the router reaches the pins on M4 and drops no via onto a pin beside the
+# macro's own M4 supply stripes.
+proc keep_pin_edges_clear {width} {
+  set block [ord::get_db_block]
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set reach [expr {round($width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+      set strip [odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    } else {
+      set strip [odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    $strip setExceptPGNetsObstruction
+  }
+}
+
 proc microns {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -114,6 +114,8 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
+keep_pin_edges_clear 0.3
+
 # signal routing on M2 to M7; M6 over a partition is open in its bands alone
 $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]

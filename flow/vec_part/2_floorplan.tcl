@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + [scan_swap_area]}]
 
-# Size the core for 46% before taps, tree and repair, which add the
-# 7 to 10 points that bring the routed partition to 54%.
-set placed_utilization 0.46
+# Size the core for 49% of cells and macros before taps, tree and repair.
+# These added 3 to 4 points on the first routed runs, which brings the
+# routed partition to 54%.
+set placed_utilization 0.49
 set margin 0.54
 set core_area [expr {($cell_area + $macro_area) / $placed_utilization}]
 set height [partition_height [expr {$core_area * 1.02}]]
@@ -145,6 +146,8 @@ foreach band $bands {
   set obstruction [odb::dbObstruction_create $block $m6 0 $bottom $right $top]
   $obstruction setExceptPGNetsObstruction
 }
+
+keep_pin_edges_clear 0.3
 
 # signal routing stays on M2 to M6, which the database keeps
 $block setMinRoutingLayer [[[[ord::get_db] getTech] findLayer M2] getRoutingLevel]

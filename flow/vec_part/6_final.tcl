@@ -1,0 +1,22 @@
+source flow/common/setup.tcl
+
+read_physical
+load_stage 5_2_detail_route {slow fast} 1
+
+# Fill every row. Plain fillers only: decaps placed after routing can break
+# spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+check_supplies
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_views 6_final
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+report_stage 6_final
+report_clock_skew -digits 1 > $build/reports/6_final_clock.rpt
+report_clock_latency -digits 1 >> $build/reports/6_final_clock.rpt
