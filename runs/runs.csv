@@ -1,0 +1,8 @@
+date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+2026-12-22,vec_part,3_place,-82.8,-3740.5,-25.1,,,8342,0471269
+2026-12-22,vec_part,4_cts,-38.8,-16306.9,-8.7,,,8342,0471269
+2026-12-22,vec_part,4_cts,0.0,0.0,-13.7,,,8342,425873f
+2026-12-22,lampang_vec,3_place,0.0,0.0,-1.3,71,,43926,425873f
+2026-12-22,vec_part,5_2_detail_route,-27.8,-15185.4,-10.8,1,632,8342,425873f
+2026-12-22,vec_part,6_final,-4.0,-40.7,-27.6,3,0,8342,9b2c26c
+2026-12-22,vec_part,6_final,-6.5,-26.7,-26.5,3,0,7838,9b2c26c
