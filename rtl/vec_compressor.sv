@@ -22,6 +22,7 @@ module vec_compressor (
 
   logic running;
   logic [95:0] rest;
+  logic rest_any;
   logic [1:0] window;
   logic [5:0] pending;
   logic [6:0] buffer [POSITIONS];
@@ -48,13 +49,14 @@ module vec_compressor (
   // positions of the set bits of a byte, lowest first
   function automatic logic [23:0] compact(input logic [7:0] bits);
     logic [23:0] list;
-    logic [2:0] rank;
     list = '0;
-    rank = '0;
     for (int e = 0; e < 8; e++) begin
-      if (bits[e]) begin
-        list[rank*3 +: 3] = 3'(e);
-        rank = rank + 1'b1;
+      logic [2:0] rank;
+      rank = 3'($countones(bits & ((8'd1 << e) - 8'd1)));
+      for (int k = 0; k < 8; k++) begin
+        if (bits[e] && (rank == 3'(k))) begin
+          list[3*k +: 3] = list[3*k +: 3] | 3'(e);
+        end
       end
     end
     return list;
@@ -81,7 +83,7 @@ module vec_compressor (
   end
 
   // word write and end of the mask
-  assign more = (window_count != 6'd0) || (|rest);
+  assign more = (window_count != 6'd0) || rest_any;
   assign emit_full = pending >= 6'd8;
   assign write = running && (emit_full || (!more && (pending != 6'd0)));
   assign finish = running && !more && (pending <= 6'd8);
@@ -145,6 +147,7 @@ module vec_compressor (
   always_ff @(posedge clk) begin
     if (start) begin
       rest <= start_mask[127:32];
+      rest_any <= |start_mask[127:32];
       window <= '0;
       pending <= '0;
       word <= '0;
@@ -152,6 +155,7 @@ module vec_compressor (
     end else begin
       if (intake) begin
         rest <= rest >> 32;
+        rest_any <= |rest[95:32];
         window <= window + 1'b1;
         pending <= first[BYTES];
         total <= total + {2'd0, window_count};

@@ -36,6 +36,7 @@ module vec_slot_table
   logic store_valid_q;
   logic [SLOT_BITS-1:0] store_slot_q;
 
+  logic [3:0] written [SLOTS];
   logic [3:0] decrement [SLOTS];
   logic [SLOTS-1:0] last_written;
   logic [SLOTS-1:0] finished;
@@ -65,7 +66,7 @@ module vec_slot_table
     store_slot_q <= done_store_slot;
   end
 
-  // elements written against each slot
+  // elements written against each slot, counted a cycle before they are subtracted
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [LANES-1:0] hits;
@@ -74,7 +75,24 @@ module vec_slot_table
         hits[i] = lane_valid_q[i] && (lane_slot_q[i] == SLOT_BITS'(s));
       end
       beat = (load_valid_q && (load_slot_q == SLOT_BITS'(s))) || (store_valid_q && (store_slot_q == SLOT_BITS'(s)));
-      decrement[s] = beat ? 4'd8 : 4'($countones(hits));
+      written[s] = beat ? 4'd8 : 4'($countones(hits));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        decrement[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        decrement[s] <= written[s];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
       last_written[s] = active[s] && (decrement[s] != 4'd0) && (slot_remaining[s] == {4'd0, decrement[s]});
       finished[s] = last_written[s] || (finish && (finish_slot == SLOT_BITS'(s)));
     end
