@@ -147,6 +147,17 @@ def directed():
     yield FMADD, 0x3F800000, 0x3F800000, 0x00000001
     yield FMADD, 0x3F800000, 0x3F800000, 0x80000001
 
+    # subnormal addend 75 to 97 places below the frame top, where only its
+    # sticky bit decides the rounding
+    yield FNMADD, 0xEC00D54F, 0x00000003, 0x8000001A
+    yield FMSUB, 0xE6824570, 0x00000370, 0x000000C0
+    yield FMSUB, 0x69B8EE06, 0x8000000A, 0x80000001
+    yield FMADD, 0x00000003, 0x664A8166, 0x00000072
+    yield FNMSUB, 0x0000000B, 0xE42FBAA4, 0x80000007
+    yield FMSUB, 0x000000BC, 0xE14BAEA0, 0x80000008
+    yield FMSUB, 0x80000019, 0xEAEB5850, 0x80000AD8
+    yield FMADD, 0x6A751D80, 0x000000A9, 0x8000006B
+
 
 def random_value(rng):
     choice = rng.random()
