@@ -13,7 +13,6 @@ READ_LATENCY = 3
 ADDRESS_DEPTH = 4
 ADDRESS_REQUESTS = 2
 ROUNDS = 3
-CANDIDATES = 2
 
 NORMAL = 0
 INDEX = 1
@@ -154,7 +153,6 @@ class Dispatch:
             candidate = {}
             for lane in range(LANES):
                 budget = ports[lane]
-                count = 0
                 for k, (key, x) in enumerate(lanes[lane]):
                     if budget == 0:
                         break
@@ -167,12 +165,10 @@ class Dispatch:
                     free = [op for op in remaining if usable(x, op, busy_banks)]
                     if x.kind == INDEX:
                         offer = free[:budget]
-                    elif (count < CANDIDATES and not completed[lane]
-                          and len(remaining) <= budget
+                    elif (not completed[lane] and len(remaining) <= budget
                           and len(free) == len(remaining)
                           and x.dest not in used_writes):
                         candidate[(lane, k)] = key
-                        count += 1
                         offer = free
                     else:
                         offer = free[:min(budget, len(remaining) - 1)]
