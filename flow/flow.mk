@@ -4,7 +4,8 @@ include tools/layout.mk
 LAYOUT_THREADS := 8
 PART := $(BUILD)/vec_part
 TOP := $(BUILD)/lampang_vec
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := flow/common/setup.tcl flow/common/cluster.tcl flow/common/scan.tcl flow/common/checks.tcl \
+  flow/common/clock_tree.tcl
 
 part_settings = DESIGN=vec_part BUILD_DIR=$(PART) NETLIST=$(PART)/1_synth.v \
   SDC=constraints/vec_part.sdc THREADS=$(LAYOUT_THREADS)
@@ -13,7 +14,7 @@ top_settings = DESIGN=lampang_vec BUILD_DIR=$(TOP) NETLIST=$(TOP)/1_synth.v \
   SDC=constraints/lampang_vec.sdc THREADS=$(LAYOUT_THREADS) BLOCKS=vec_part BLOCK_VIEWS=$(BUILD)
 
 .PHONY: floorplan-part place-part cts-part route-part layout-part abstract-part floorplan-check picture-part \
-  floorplan-top place-top picture-top
+  floorplan-top place-top cts-top route-top layout-top picture-top
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.v constraints/vec_part.sdc flow/vec_part/2_floorplan.tcl \
   flow/vec_part/pins.tcl $(FLOW_COMMON)
@@ -24,17 +25,17 @@ $(PART)/3_place.odb: $(PART)/2_floorplan.odb flow/vec_part/3_place.tcl
 
 $(PART)/3_place.def $(PART)/3_place.v: $(PART)/3_place.odb
 
-$(PART)/4_cts.odb: $(PART)/3_place.odb flow/vec_part/4_cts.tcl
-	$(call layout,$(part_settings),flow/vec_part/4_cts.tcl,$(PART)/4_cts.log)
+$(PART)/4_cts.odb: $(PART)/3_place.odb flow/common/4_cts.tcl
+	$(call layout,$(part_settings),flow/common/4_cts.tcl,$(PART)/4_cts.log)
 
-$(PART)/5_1_global_route.odb: $(PART)/4_cts.odb flow/vec_part/5_1_global_route.tcl
-	$(call layout,$(part_settings),flow/vec_part/5_1_global_route.tcl,$(PART)/5_1_global_route.log)
+$(PART)/5_1_global_route.odb: $(PART)/4_cts.odb flow/common/5_1_global_route.tcl
+	$(call layout,$(part_settings),flow/common/5_1_global_route.tcl,$(PART)/5_1_global_route.log)
 
-$(PART)/5_2_detail_route.odb: $(PART)/5_1_global_route.odb flow/vec_part/5_2_detail_route.tcl
-	$(call layout,$(part_settings),flow/vec_part/5_2_detail_route.tcl,$(PART)/5_2_detail_route.log)
+$(PART)/5_2_detail_route.odb: $(PART)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
+	$(call layout,$(part_settings),flow/common/5_2_detail_route.tcl,$(PART)/5_2_detail_route.log)
 
-$(PART)/6_final.odb: $(PART)/5_2_detail_route.odb flow/vec_part/6_final.tcl
-	$(call layout,$(part_settings),flow/vec_part/6_final.tcl,$(PART)/6_final.log)
+$(PART)/6_final.odb: $(PART)/5_2_detail_route.odb flow/common/6_final.tcl
+	$(call layout,$(part_settings),flow/common/6_final.tcl,$(PART)/6_final.log)
 
 $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
 
@@ -66,6 +67,26 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v constraints/lampang_vec.sdc flow/lampan
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/lampang_vec/3_place.tcl
 	$(call layout,$(top_settings),flow/lampang_vec/3_place.tcl,$(TOP)/3_place.log)
 
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/common/4_cts.tcl
+	$(call layout,$(top_settings),flow/common/4_cts.tcl,$(TOP)/4_cts.log)
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/common/5_1_global_route.tcl
+	$(call layout,$(top_settings),flow/common/5_1_global_route.tcl,$(TOP)/5_1_global_route.log)
+
+$(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
+	$(call layout,$(top_settings),flow/common/5_2_detail_route.tcl,$(TOP)/5_2_detail_route.log)
+
+$(TOP)/6_final.odb: $(TOP)/5_2_detail_route.odb flow/common/6_final.tcl
+	$(call layout,$(top_settings),flow/common/6_final.tcl,$(TOP)/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# the partitions' own GDS goes in whole
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd design=$< -rd stream=$@ -rd lefs="$(KIT_LEFS) $(PART)/vec_part.lef" \
+	  -rd cells="$(KIT_GDS) $(PART)/6_final.gds" -rd empty="fakeregfile_.*" > $(TOP)/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP)/6_gds.log; exit 1; }
+
 floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 cts-part: $(PART)/4_cts.odb
@@ -74,6 +95,9 @@ layout-part: $(PART)/6_final.gds $(PART_VIEWS)
 abstract-part: $(PART_VIEWS)
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_2_detail_route.odb
+layout-top: $(TOP)/6_final.gds
 
 floorplan-check: $(PART)/3_place.odb
 	$(call layout,DB=$<,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
@@ -81,7 +105,7 @@ floorplan-check: $(PART)/3_place.odb
 # picture of the last partition stage written as DEF
 PART_PICTURE_DEF ?= $(PART)/6_final.def
 
-TOP_PICTURE_DEF ?= $(TOP)/3_place.def
+TOP_PICTURE_DEF ?= $(TOP)/6_final.def
 
 picture-part: $(PART_PICTURE_DEF)
 	DEF=$< IMAGE=$(PART)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \

@@ -1,9 +1,11 @@
-# The tree builder would give the banks a macro tree of their own, clocked
+# The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers. Take their clock pins off while it works.
+# Hardened partitions stay on the tree, which balances them by the insertion
+# delay in their timing views.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
       continue
     }
     foreach iterm [$inst getITerms] {

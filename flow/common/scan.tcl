@@ -258,10 +258,10 @@ proc stitch_scan_chains {core_clock ring_clock first core_chains strip} {
   }
 
   set core [snake_order $core $strip]
-  set size [expr {int(ceil([llength $core] / double($core_chains)))}]
+  set count [llength $core]
   set lengths {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set part [lrange $core [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    set part [lrange $core [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
     lappend lengths [stitch_chain [expr {$first + $chain}] $part]
   }
   lappend lengths [stitch_chain [expr {$first + $core_chains}] [snake_order $ring $strip]]

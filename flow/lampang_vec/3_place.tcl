@@ -10,6 +10,9 @@ global_placement -density 0.60
 set strip [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
 stitch_scan_chains core_clk ring_clk 20 4 $strip
 
+# a buffer at every port that switches, as sign-off asks
+buffer_ports -inputs -outputs
+
 # timing-driven placement with the chains in
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
