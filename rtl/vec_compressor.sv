@@ -33,6 +33,7 @@ module vec_compressor (
 
   logic [31:0] next_window;
   logic [23:0] byte_list [BYTES];
+  logic [3:0] next_count [BYTES];
   logic [5:0] next_offset [BYTES + 1];
   logic [5:0] byte_offset [BYTES];
   logic [5:0] window_count;
@@ -65,11 +66,16 @@ module vec_compressor (
   // next window, listed a cycle ahead; a new mask can start in the cycle that ends the last one
   assign next_window = (running && more) ? rest[31:0] : start_mask[31:0];
 
+  // byte offsets summed in pairs to keep the adders shallow
   always_comb begin
-    next_offset[0] = '0;
     for (int b = 0; b < BYTES; b++) begin
-      next_offset[b + 1] = next_offset[b] + 6'($countones(next_window[8*b +: 8]));
+      next_count[b] = 4'($countones(next_window[8*b +: 8]));
     end
+    next_offset[0] = '0;
+    next_offset[1] = {2'd0, next_count[0]};
+    next_offset[2] = {2'd0, next_count[0]} + {2'd0, next_count[1]};
+    next_offset[3] = next_offset[2] + {2'd0, next_count[2]};
+    next_offset[4] = next_offset[2] + ({2'd0, next_count[2]} + {2'd0, next_count[3]});
   end
 
   always_ff @(posedge clk) begin
@@ -90,17 +96,18 @@ module vec_compressor (
   assign base = emit_full ? pending - 6'd8 : pending;
   assign intake = running && more && (base < 6'd8);
 
-  // element k of byte b goes to position base + offset(b) + k
+  // element k of byte b goes to position base + offset(b) + k; a window is only taken
+  // while base is below 8, so base is then the low bits of pending alone
   always_comb begin
     for (int b = 0; b < BYTES; b++) begin
-      first[b] = base + byte_offset[b];
+      first[b] = {3'd0, pending[2:0]} + byte_offset[b];
       for (int s = 0; s < 8; s++) begin
         logic [2:0] rank;
         rank = 3'(s) - first[b][2:0];
         rotated[b][s] = byte_list[b][rank*3 +: 3];
       end
     end
-    first[BYTES] = base + window_count;
+    first[BYTES] = {3'd0, pending[2:0]} + window_count;
   end
 
   always_comb begin

@@ -63,11 +63,14 @@ module vec_issue
   logic reads_xi;
   logic writes_xi;
 
+  logic [23:0] next_regs;
+  logic [5:0] next_use;
   logic hazard;
   logic free_valid;
   logic [SLOT_BITS-1:0] free_slot;
   logic [SLOTS-1:0] active;
   logic [7:0] list_count;
+  logic list_empty;
   logic empty_list;
   logic complete_now;
   logic [1:0] status;
@@ -126,39 +129,34 @@ module vec_issue
     .reads_vs2      (reads_vs2),
     .reads_vs3      (reads_vs3),
     .reads_xi       (reads_xi),
-    .writes_xi      (writes_xi)
+    .writes_xi      (writes_xi),
+    .next_regs      (next_regs),
+    .next_use       (next_use)
   );
 
   assign sq_uop_ready = core_rst_n && !hold && !queue_full;
 
   // hazards against micro-ops in flight
   vec_scoreboard u_scoreboard (
-    .clk       (core_clk),
-    .active    (active),
-    .set       (issue),
-    .set_slot  (free_slot),
-    .vd        (head_vd),
-    .vs1       (head_vs1),
-    .vs2       (head_vs2),
-    .vs3       (head_vs3),
-    .xi        (head_xi),
-    .writes_vd (writes_vd),
-    .reads_vs1 (reads_vs1),
-    .reads_vs2 (reads_vs2),
-    .reads_vs3 (reads_vs3),
-    .reads_xi  (reads_xi),
-    .writes_xi (writes_xi),
-    .hazard    (hazard)
+    .clk        (core_clk),
+    .active     (active),
+    .head_valid (head_valid),
+    .head_regs  ({head_xi, head_vs3, head_vs2, head_vs1, head_vd}),
+    .head_use   ({writes_xi, reads_xi, reads_vs3, reads_vs2, reads_vs1, writes_vd}),
+    .next_regs  (next_regs),
+    .next_use   (next_use),
+    .issue      (issue),
+    .issue_slot (free_slot),
+    .hazard     (hazard)
   );
 
   // issue
-  assign empty_list = listed_op && (list_count == 8'd0);
+  assign empty_list = listed_op && list_empty;
   assign complete_now = illegal || overlap || empty_list;
   assign status = illegal ? STATUS_ILLEGAL : (overlap ? STATUS_OVERLAP : STATUS_DONE);
   assign mask_blocked = mask_load && !illegal && (!mask_held || (compressor_busy && !compress_finish));
   assign issue = head_valid && free_valid && !hazard && !mask_blocked;
 
-  assign last_word = list_count[6:3] - 4'(list_count[2:0] == 3'd0);
   assign elements = listed_op ? list_count : 8'd128;
   assign gen_start = issue && elementwise && !complete_now;
   assign compress_start = issue && mask_load && !illegal;
@@ -233,20 +231,22 @@ module vec_issue
 
   // index registers and counts
   vec_index_store u_index_store (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n),
-    .read_enable       (index_read_enable),
-    .read_addr         (index_read_addr),
-    .read_data         (index_read_data),
-    .write             (index_write),
-    .write_ram         (index_write_ram),
-    .write_addr        (index_write_addr),
-    .write_data        (index_write_data),
-    .count_write       (compress_finish),
-    .count_write_index (compress_finish_xi),
-    .count_write_value (compress_finish_count),
-    .count_read_index  (head_xi),
-    .count_read_value  (list_count)
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .read_enable          (index_read_enable),
+    .read_addr            (index_read_addr),
+    .read_data            (index_read_data),
+    .write                (index_write),
+    .write_ram            (index_write_ram),
+    .write_addr           (index_write_addr),
+    .write_data           (index_write_data),
+    .count_write          (compress_finish),
+    .count_write_index    (compress_finish_xi),
+    .count_write_value    (compress_finish_count),
+    .count_read_index     (head_xi),
+    .count_read_value     (list_count),
+    .count_read_empty     (list_empty),
+    .count_read_last_word (last_word)
   );
 
   // element groups

@@ -28,7 +28,9 @@ module vec_uop_queue (
   output logic        reads_vs2,
   output logic        reads_vs3,
   output logic        reads_xi,
-  output logic        writes_xi
+  output logic        writes_xi,
+  output logic [23:0] next_regs,
+  output logic [5:0]  next_use
 );
 
   // the head register and seven entries behind it make eight
@@ -46,9 +48,10 @@ module vec_uop_queue (
   logic from_entries;
   logic bypass;
   logic store;
-  logic [ENTRY_BITS-1:0] next_head;
-  logic [46:0] next_uop;
-  logic next_reserved;
+  logic [77:0] next_head;
+  logic [ENTRY_BITS-1:0] oldest;
+  logic [11:0] oldest_flags;
+  logic [11:0] incoming_flags;
   logic [11:0] next_flags;
 
   assign incoming = {push_scalar, |push_uop[63:47], push_uop[46:0]};
@@ -59,32 +62,63 @@ module vec_uop_queue (
   assign from_entries = head_open && (stored != 3'd0);
   assign bypass = head_open && (stored == 3'd0) && push;
   assign store = push && !bypass;
-  assign next_head = from_entries ? entry[read_pointer] : incoming;
-  assign next_uop = next_head[46:0];
-  assign next_reserved = next_head[47];
+  assign oldest = entry[read_pointer];
 
-  vec_decode u_decode (
-    .op_class     (next_uop[2:0]),
-    .func         (next_uop[6:3]),
-    .vd           (next_uop[11:7]),
-    .vs1          (next_uop[16:12]),
-    .vs2          (next_uop[21:17]),
-    .listed       (next_uop[31]),
-    .scalar_en    (next_uop[32]),
-    .reserved_set (next_reserved),
-    .illegal      (next_flags[11]),
-    .overlap      (next_flags[10]),
-    .elementwise  (next_flags[9]),
-    .listed_op    (next_flags[8]),
-    .mask_load    (next_flags[7]),
-    .beats        (next_flags[6]),
-    .writes_vd    (next_flags[5]),
-    .reads_vs1    (next_flags[4]),
-    .reads_vs2    (next_flags[3]),
-    .reads_vs3    (next_flags[2]),
-    .reads_xi     (next_flags[1]),
-    .writes_xi    (next_flags[0])
+  // the listed and reserved bits live on as flags alone
+  assign next_head = (stored != 3'd0) ? {oldest[79:48], oldest[46:32], oldest[30:0]} : {incoming[79:48], incoming[46:32], incoming[30:0]};
+
+  // both candidates are decoded ahead of the late choice between them
+  vec_decode u_decode_oldest (
+    .op_class     (oldest[2:0]),
+    .func         (oldest[6:3]),
+    .vd           (oldest[11:7]),
+    .vs1          (oldest[16:12]),
+    .vs2          (oldest[21:17]),
+    .listed       (oldest[31]),
+    .scalar_en    (oldest[32]),
+    .reserved_set (oldest[47]),
+    .illegal      (oldest_flags[11]),
+    .overlap      (oldest_flags[10]),
+    .elementwise  (oldest_flags[9]),
+    .listed_op    (oldest_flags[8]),
+    .mask_load    (oldest_flags[7]),
+    .beats        (oldest_flags[6]),
+    .writes_vd    (oldest_flags[5]),
+    .reads_vs1    (oldest_flags[4]),
+    .reads_vs2    (oldest_flags[3]),
+    .reads_vs3    (oldest_flags[2]),
+    .reads_xi     (oldest_flags[1]),
+    .writes_xi    (oldest_flags[0])
   );
+
+  vec_decode u_decode_incoming (
+    .op_class     (incoming[2:0]),
+    .func         (incoming[6:3]),
+    .vd           (incoming[11:7]),
+    .vs1          (incoming[16:12]),
+    .vs2          (incoming[21:17]),
+    .listed       (incoming[31]),
+    .scalar_en    (incoming[32]),
+    .reserved_set (incoming[47]),
+    .illegal      (incoming_flags[11]),
+    .overlap      (incoming_flags[10]),
+    .elementwise  (incoming_flags[9]),
+    .listed_op    (incoming_flags[8]),
+    .mask_load    (incoming_flags[7]),
+    .beats        (incoming_flags[6]),
+    .writes_vd    (incoming_flags[5]),
+    .reads_vs1    (incoming_flags[4]),
+    .reads_vs2    (incoming_flags[3]),
+    .reads_vs3    (incoming_flags[2]),
+    .reads_xi     (incoming_flags[1]),
+    .writes_xi    (incoming_flags[0])
+  );
+
+  assign next_flags = (stored != 3'd0) ? oldest_flags : incoming_flags;
+
+  // what the head would be if it were loaded now, for the scoreboard
+  assign next_regs = next_head[30:7];
+  assign next_use = {next_flags[0], next_flags[1], next_flags[2], next_flags[3], next_flags[4], next_flags[5]};
 
   // entries behind the head
   always_ff @(posedge clk) begin
@@ -124,16 +158,16 @@ module vec_uop_queue (
 
   always_ff @(posedge clk) begin
     if (head_open) begin
-      head_class <= next_uop[2:0];
-      head_func <= next_uop[6:3];
-      head_vd <= next_uop[11:7];
-      head_vs1 <= next_uop[16:12];
-      head_vs2 <= next_uop[21:17];
-      head_vs3 <= next_uop[26:22];
-      head_xi <= next_uop[30:27];
-      head_scalar_en <= next_uop[32];
-      head_tag <= next_uop[46:33];
-      head_scalar <= next_head[79:48];
+      head_class <= next_head[2:0];
+      head_func <= next_head[6:3];
+      head_vd <= next_head[11:7];
+      head_vs1 <= next_head[16:12];
+      head_vs2 <= next_head[21:17];
+      head_vs3 <= next_head[26:22];
+      head_xi <= next_head[30:27];
+      head_scalar_en <= next_head[31];
+      head_tag <= next_head[45:32];
+      head_scalar <= next_head[77:46];
       {illegal, overlap, elementwise, listed_op, mask_load, beats, writes_vd, reads_vs1, reads_vs2, reads_vs3, reads_xi, writes_xi} <= next_flags;
     end
   end
