@@ -301,6 +301,19 @@ module vec_issue_tb;
     end
   end
 
+  // control outputs are never unknown once the first reset edge has passed
+  always @(negedge core_clk) begin
+    if (cycle > 0) begin
+      check(!$isunknown({sq_uop_ready, sq_mask_ready, sq_cpl_valid, op_valid, grp_valid}), "a control output is unknown");
+      if (sq_cpl_valid) begin
+        check(!$isunknown(sq_cpl_data), "completion data unknown");
+      end
+      if (grp_valid) begin
+        check(!$isunknown({grp_slot, grp_lane_valid}), "group slot or lanes unknown");
+      end
+    end
+  end
+
   // micro-ops that reach op_valid, in issue order
   always @(posedge core_clk) begin
     if (core_rst_n && sq_uop_valid && sq_uop_ready) begin

@@ -23,23 +23,14 @@ module vec_scoreboard_tb;
   } use_t;
 
   logic clk;
-  uop_t current;
+  uop_t head;
+  uop_t candidate;
+  logic head_valid;
   logic [7:0] active;
-  logic set;
-  logic [2:0] set_slot;
-
-  logic illegal;
-  logic overlap;
-  logic elementwise;
-  logic listed_op;
-  logic mask_load;
-  logic beats;
-  logic writes_vd;
-  logic reads_vs1;
-  logic reads_vs2;
-  logic reads_vs3;
-  logic reads_xi;
-  logic writes_xi;
+  logic issue;
+  logic [2:0] issue_slot;
+  logic [11:0] head_flags;
+  logic [11:0] next_flags;
   logic hazard;
 
   uop_t held [8];
@@ -47,46 +38,63 @@ module vec_scoreboard_tb;
   int checks;
   int hazards_seen;
 
-  vec_decode u_decode (
-    .op_class     (current.op_class),
-    .func         (current.func),
-    .vd           (current.vd),
-    .vs1          (current.vs1),
-    .vs2          (current.vs2),
-    .listed       (current.listed),
-    .scalar_en    (current.scalar_en),
-    .reserved_set (current.reserved_set),
-    .illegal      (illegal),
-    .overlap      (overlap),
-    .elementwise  (elementwise),
-    .listed_op    (listed_op),
-    .mask_load    (mask_load),
-    .beats        (beats),
-    .writes_vd    (writes_vd),
-    .reads_vs1    (reads_vs1),
-    .reads_vs2    (reads_vs2),
-    .reads_vs3    (reads_vs3),
-    .reads_xi     (reads_xi),
-    .writes_xi    (writes_xi)
+  vec_decode u_decode_head (
+    .op_class     (head.op_class),
+    .func         (head.func),
+    .vd           (head.vd),
+    .vs1          (head.vs1),
+    .vs2          (head.vs2),
+    .listed       (head.listed),
+    .scalar_en    (head.scalar_en),
+    .reserved_set (head.reserved_set),
+    .illegal      (head_flags[11]),
+    .overlap      (head_flags[10]),
+    .elementwise  (head_flags[9]),
+    .listed_op    (head_flags[8]),
+    .mask_load    (head_flags[7]),
+    .beats        (head_flags[6]),
+    .writes_vd    (head_flags[5]),
+    .reads_vs1    (head_flags[4]),
+    .reads_vs2    (head_flags[3]),
+    .reads_vs3    (head_flags[2]),
+    .reads_xi     (head_flags[1]),
+    .writes_xi    (head_flags[0])
+  );
+
+  vec_decode u_decode_next (
+    .op_class     (candidate.op_class),
+    .func         (candidate.func),
+    .vd           (candidate.vd),
+    .vs1          (candidate.vs1),
+    .vs2          (candidate.vs2),
+    .listed       (candidate.listed),
+    .scalar_en    (candidate.scalar_en),
+    .reserved_set (candidate.reserved_set),
+    .illegal      (next_flags[11]),
+    .overlap      (next_flags[10]),
+    .elementwise  (next_flags[9]),
+    .listed_op    (next_flags[8]),
+    .mask_load    (next_flags[7]),
+    .beats        (next_flags[6]),
+    .writes_vd    (next_flags[5]),
+    .reads_vs1    (next_flags[4]),
+    .reads_vs2    (next_flags[3]),
+    .reads_vs3    (next_flags[2]),
+    .reads_xi     (next_flags[1]),
+    .writes_xi    (next_flags[0])
   );
 
   vec_scoreboard dut (
-    .clk       (clk),
-    .active    (active),
-    .set       (set),
-    .set_slot  (set_slot),
-    .vd        (current.vd),
-    .vs1       (current.vs1),
-    .vs2       (current.vs2),
-    .vs3       (current.vs3),
-    .xi        (current.xi),
-    .writes_vd (writes_vd),
-    .reads_vs1 (reads_vs1),
-    .reads_vs2 (reads_vs2),
-    .reads_vs3 (reads_vs3),
-    .reads_xi  (reads_xi),
-    .writes_xi (writes_xi),
-    .hazard    (hazard)
+    .clk        (clk),
+    .active     (active),
+    .head_valid (head_valid),
+    .head_regs  ({head.xi, head.vs3, head.vs2, head.vs1, head.vd}),
+    .head_use   ({head_flags[0], head_flags[1], head_flags[2], head_flags[3], head_flags[4], head_flags[5]}),
+    .next_regs  ({candidate.xi, candidate.vs3, candidate.vs2, candidate.vs1, candidate.vd}),
+    .next_use   ({next_flags[0], next_flags[1], next_flags[2], next_flags[3], next_flags[4], next_flags[5]}),
+    .issue      (issue),
+    .issue_slot (issue_slot),
+    .hazard     (hazard)
   );
 
   initial clk = 1'b0;
@@ -184,63 +192,90 @@ module vec_scoreboard_tb;
     return u;
   endfunction
 
-  task automatic issue_into(input int s, input uop_t u);
+  // one cycle of the queue as the scoreboard sees it: the head issues into a slot,
+  // or an empty head takes the candidate, which becomes the next head
+  task automatic step(input bit do_issue, input int slot, input bit candidate_valid);
     @(negedge clk);
-    current = u;
-    set = 1'b1;
-    set_slot = 3'(s);
-    held[s] = u;
+    issue = do_issue && head_valid;
+    issue_slot = 3'(slot);
+    @(posedge clk);
+    #1;
+    if (issue) begin
+      held[slot] = head;
+    end
+    if (issue || !head_valid) begin
+      head = candidate;
+      head_valid = candidate_valid;
+    end
+    issue = 1'b0;
+    candidate = random_uop();
+  endtask
+
+  task automatic compare();
+    use_t n;
     @(negedge clk);
-    set = 1'b0;
+    issue = 1'b0;
+    n = usage(head);
+    check(head_flags[11] == n.illegal, $sformatf("illegal %b for class %0d func %0d", head_flags[11], head.op_class, head.func));
+    check(head_flags[10] == n.overlap, "overlap flag wrong");
+    check(head_flags[9] == (head.op_class <= 3'd3), "elementwise flag wrong");
+    check(head_flags[8] == ((head.op_class <= 3'd3) && head.listed), "listed flag wrong");
+    check(head_flags[7] == (head.op_class == 3'd6), "mask load flag wrong");
+    check(head_flags[6] == ((head.op_class == 3'd4) || (head.op_class == 3'd5)), "load-store flag wrong");
+    if (head_valid) begin
+      check(hazard == expected_hazard(head), $sformatf("hazard %b, expected %b, class %0d vd %0d vs1 %0d vs2 %0d vs3 %0d xi %0d active %b", hazard, expected_hazard(head), head.op_class, head.vd, head.vs1, head.vs2, head.vs3, head.xi, active));
+      hazards_seen += int'(hazard);
+    end
   endtask
 
   initial begin
     failures = 0;
     checks = 0;
     hazards_seen = 0;
-    set = 1'b0;
-    set_slot = '0;
+    issue = 1'b0;
+    issue_slot = '0;
     active = '0;
+    head_valid = 1'b0;
+    head = random_uop();
+    candidate = random_uop();
 
     // nothing in flight holds nothing
     for (int n = 0; n < 200; n++) begin
-      current = random_uop();
-      #1;
+      step(1'b0, 0, 1'b1);
+      compare();
       check(!hazard, "hazard with no micro-op in flight");
     end
 
+    // fill every slot
     for (int s = 0; s < 8; s++) begin
-      issue_into(s, random_uop());
+      step(1'b1, s, 1'b1);
     end
 
-    for (int round = 0; round < 4000; round++) begin
-      use_t n;
-      if ($urandom_range(3) == 0) begin
-        issue_into($urandom_range(7), random_uop());
-      end
+    // random issue, active slots and gaps in the queue
+    for (int round = 0; round < 6000; round++) begin
+      step($urandom_range(2) == 0, $urandom_range(7), $urandom_range(5) != 0);
       active = 8'($urandom_range(255));
-      current = random_uop();
-      #1;
-      n = usage(current);
-      check(illegal == n.illegal, $sformatf("illegal %b for class %0d func %0d", illegal, current.op_class, current.func));
-      check(overlap == n.overlap, "overlap flag wrong");
-      check(elementwise == (current.op_class <= 3'd3), "elementwise flag wrong");
-      check(listed_op == ((current.op_class <= 3'd3) && current.listed), "listed flag wrong");
-      check(mask_load == (current.op_class == 3'd6), "mask load flag wrong");
-      check(beats == ((current.op_class == 3'd4) || (current.op_class == 3'd5)), "load-store flag wrong");
-      check(hazard == expected_hazard(current), $sformatf("hazard %b, expected %b, class %0d vd %0d vs1 %0d vs2 %0d vs3 %0d xi %0d active %b", hazard, expected_hazard(current), current.op_class, current.vd, current.vs1, current.vs2, current.vs3, current.xi, active));
-      hazards_seen += int'(hazard);
+      compare();
     end
 
-    // a single older writer of a register read by a scalar operand position is not a hazard
-    active = '0;
-    issue_into(0, '{op_class: 3'd1, func: 4'd0, vd: 5'd9, vs1: 5'd1, vs2: 5'd2, vs3: 5'd3, xi: 4'd0, listed: 1'b0, scalar_en: 1'b0, reserved_set: 1'b0});
-    active = 8'b0000_0001;
-    current = '{op_class: 3'd0, func: 4'd4, vd: 5'd10, vs1: 5'd11, vs2: 5'd9, vs3: 5'd9, xi: 4'd0, listed: 1'b0, scalar_en: 1'b1, reserved_set: 1'b0};
-    #1;
+    // a scalar operand is not held by an older writer of the register it replaces;
+    // each micro-op becomes the head one step after it is the candidate
+    for (int s = 0; s < 8; s++) begin
+      candidate = '{op_class: 3'd4, func: 4'd0, vd: 5'(20 + s), vs1: 5'd0, vs2: 5'd0, vs3: 5'd0, xi: 4'd15, listed: 1'b0, scalar_en: 1'b0, reserved_set: 1'b0};
+      step(1'b1, s, 1'b1);
+    end
+    candidate = '{op_class: 3'd1, func: 4'd0, vd: 5'd9, vs1: 5'd1, vs2: 5'd2, vs3: 5'd3, xi: 4'd0, listed: 1'b0, scalar_en: 1'b0, reserved_set: 1'b0};
+    step(1'b1, 0, 1'b1);
+    candidate = '{op_class: 3'd0, func: 4'd4, vd: 5'd10, vs1: 5'd11, vs2: 5'd9, vs3: 5'd9, xi: 4'd0, listed: 1'b0, scalar_en: 1'b1, reserved_set: 1'b0};
+    step(1'b1, 1, 1'b1);
+    active = 8'b0000_0010;
+    compare();
     check(!hazard, "fadd with a scalar operand held by the register it does not read");
-    current.scalar_en = 1'b0;
-    #1;
+    candidate = head;
+    candidate.scalar_en = 1'b0;
+    step(1'b1, 7, 1'b1);
+    active = 8'b0000_0010;
+    compare();
     check(hazard, "fadd not held by an older writer of vs2");
 
     $display("scoreboard: %0d checks, %0d with a hazard, %0d failures", checks, hazards_seen, failures);
