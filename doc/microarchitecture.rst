@@ -114,9 +114,15 @@ and each finished beat, and ``vec_issue`` counts them against the slot.
 
 ``op_valid`` comes at least one cycle before the first group of its slot.
 Groups of one micro-op are handed over in order, and groups of different
-micro-ops in issue order. ``grp_ready`` is high when every lane named in
-``grp_lane_valid`` has room in its request queue; it does not depend on
-``grp_valid``.
+micro-ops in issue order. The request queue holds ``QUEUE_DEPTH`` groups as
+rows in age order, and ``grp_ready`` is high while a row is free or the
+oldest row leaves at the coming edge. It depends neither on ``grp_valid``
+nor on ``grp_lane_valid``.
+
+``done_lane_valid`` and ``done_load_valid`` are high in the cycle whose
+closing edge writes the element or the beat into its banks.
+``done_store_valid`` is high in the cycle after the load-store unit accepts
+the beat.
 
 Wrappers
 --------

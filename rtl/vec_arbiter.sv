@@ -21,10 +21,7 @@ module vec_arbiter
 
   output logic [POSITIONS-1:0][2:0]       grant,
   output logic [POSITIONS-1:0]            complete,
-  output logic [LANES-1:0][1:0]           lane_ports,
-  output logic [LANES-1:0]                lane_complete,
-  output logic [BANKS-1:0]                read_banks,
-  output logic [BANKS-1:0]                write_banks
+  output logic [BANKS-1:0]                read_banks
 );
 
   localparam int PER_LANE = POSITIONS / LANES;
@@ -68,11 +65,15 @@ module vec_arbiter
 
   // rounds
   logic [ROUNDS:0][POSITIONS-1:0][2:0] granted;
+  logic [ROUNDS:0][BANKS-1:0]          busy;
+  logic [ROUNDS-1:0][POSITIONS-1:0]    round_complete;
+
+  // the lane and write state after the last round is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ROUNDS:0][LANES-1:0][1:0]     ports;
   logic [ROUNDS:0][LANES-1:0]          completed;
-  logic [ROUNDS:0][BANKS-1:0]          busy;
   logic [ROUNDS:0][BANKS-1:0]          used;
-  logic [ROUNDS-1:0][POSITIONS-1:0]    round_complete;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign granted[0] = '0;
   assign ports[0] = {LANES{2'd2}};
@@ -105,10 +106,7 @@ module vec_arbiter
     );
   end
 
-  assign lane_ports = ports[ROUNDS];
-  assign lane_complete = completed[ROUNDS];
   assign read_banks = busy[ROUNDS];
-  assign write_banks = used[ROUNDS];
 
   always_comb begin
     grant = granted[ROUNDS];

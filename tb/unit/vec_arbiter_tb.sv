@@ -22,10 +22,7 @@ module vec_arbiter_tb;
 
   logic [POSITIONS-1:0][2:0]      grant;
   logic [POSITIONS-1:0]           complete;
-  logic [LANES-1:0][1:0]          lane_ports;
-  logic [LANES-1:0]               lane_complete;
   logic [BANKS-1:0]               read_banks;
-  logic [BANKS-1:0]               write_banks;
 
   vec_arbiter #(
     .POSITIONS(POSITIONS)
@@ -45,10 +42,7 @@ module vec_arbiter_tb;
     .inplace_writes(inplace_writes),
     .grant         (grant),
     .complete      (complete),
-    .lane_ports    (lane_ports),
-    .lane_complete (lane_complete),
-    .read_banks    (read_banks),
-    .write_banks   (write_banks)
+    .read_banks    (read_banks)
   );
 
   // random requests shaped like the request queue's: a lane window of at
@@ -180,14 +174,10 @@ module vec_arbiter_tb;
         $error("lane %0d takes %0d address entries with %0d free", l, new_addresses, free_addresses[l]);
         errors++;
       end
-      if (int'(lane_ports[l]) != 2 - operands || lane_complete[l] != (finished != 0)) begin
-        $error("lane %0d summary disagrees with its grants", l);
-        errors++;
-      end
       reads += operands;
       completions += finished;
     end
-    if (read_banks != (banks_read | store_banks) || write_banks != banks_written) begin
+    if (read_banks != (banks_read | store_banks)) begin
       $error("bank summary disagrees with the grants");
       errors++;
     end
