@@ -287,6 +287,7 @@ def case_fp(case):
     case.load(11, [specials[(e // 16) % 16] for e in range(128)])
     case.load(12, [0x3F800001 if e % 2 else 0x33800000 for e in range(128)])
     case.load(13, [0xB3800000 if e % 3 else 0x3F800000 for e in range(128)])
+    case.load_random(range(14, 32), fp_value)
     case.mask_load(0, random_mask(rng, 0.5))
     case.mask_load(1, random_mask(rng, 0.2))
     case.mask_load(2, FULL_MASK)
@@ -336,6 +337,7 @@ def case_int(case):
     case.load_random(range(0, 10), int_value)
     case.load(10, [e % 40 for e in range(128)])
     case.load(11, [(0xFFFFFF80 + e) & vm.MASK32 for e in range(128)])
+    case.load_random(range(12, 32), int_value)
     case.mask_load(0, random_mask(rng, 0.5))
     case.mask_load(1, random_mask(rng, 0.3))
     case.mask_load(2, FULL_MASK ^ 0xF0)
@@ -417,7 +419,7 @@ def case_gather_scatter(case):
     case.load(6, pair_permutation(rng))
     case.load(7, [0, 16] * 64)
     case.load(8, [e + 128 * rng.randrange(1 << 25) for e in range(128)])
-    case.load_random(range(9, 20), int_value)
+    case.load_random(list(range(9, 20)) + list(range(21, 32)), int_value)
     case.mask_load(0, random_mask(rng, 0.5))
     case.mask_load(1, 1 << 100)
     case.mask_load(2, random_mask(rng, 0.3))
@@ -578,7 +580,7 @@ def case_ring(case):
     case.sync()
 
     case.phase()
-    case.load_random(range(0, 8), fp_value)
+    case.load_random(range(0, 32), fp_value)
     case.mask_load(0, random_mask(rng, 0.5))
     case.mask_load(1, random_mask(rng, 0.3))
     case.sync()
@@ -703,7 +705,7 @@ def case_core_reset(case):
 def case_ring_reset(case):
     rng = case.rng
     case.phase()
-    case.load_random(range(0, 12), fp_value)
+    case.load_random(range(0, 32), fp_value)
     for xi in range(3):
         case.mask_load(xi, random_mask(rng, 0.5))
     for node, value in enumerate([0, 3, 2, 1, 3]):
@@ -832,6 +834,7 @@ def case_workload(case):
     case.load_random(range(0, 8), fp_value)
     for register in range(8, 12):
         case.load(register, [rng.randrange(128) for _ in range(128)])
+    case.load_random(range(12, 32), fp_value)
     for xi in range(4):
         case.mask_load(xi, random_mask(rng, 0.5))
     case.mask_load(4, 1 << 37)
@@ -862,15 +865,19 @@ def case_workload(case):
 # random mix
 
 def case_random(case):
+    # v30 and v31 hold permutations and are never written, so scatters
+    # never collide and every result stays known
     rng = case.rng
     case.phase()
-    for register in range(32):
+    for register in range(30):
         if register % 4 == 3:
             case.load(register, [rng.randrange(256) for _ in range(128)])
         elif register % 2:
             case.load(register, [int_value(rng) for _ in range(128)])
         else:
             case.load(register, [fp_value(rng) for _ in range(128)])
+    case.load(30, pair_permutation(rng))
+    case.load(31, rng.sample(range(128), 128))
     for xi in range(16):
         case.mask_load(xi, random_mask(rng, rng.choice([0.0, 0.1, 0.5, 0.9, 1.0])))
     case.sync()
@@ -880,7 +887,8 @@ def case_random(case):
                    store_stall=rng.choice([0, 30, 60]))
         for _ in range(40):
             choice = rng.random()
-            vd, vs1, vs2, vs3 = (rng.randrange(32) for _ in range(4))
+            vd = rng.randrange(30)
+            vs1, vs2, vs3 = (rng.randrange(32) for _ in range(3))
             xi = rng.randrange(16)
             listed = rng.randrange(2)
             scalar = 1 if rng.random() < 0.15 else 0
@@ -894,8 +902,7 @@ def case_random(case):
             elif choice < 0.65:
                 case.gather(vd, vs1, vs2, xi=xi, listed=listed)
             elif choice < 0.72:
-                case.scatter(vd, vs1, rng.choice([3, 7, 11, 15]), xi=xi,
-                             listed=listed)
+                case.scatter(vd, vs1, rng.choice([30, 31]), xi=xi, listed=listed)
             elif choice < 0.8:
                 case.load(vd, [int_value(rng) for _ in range(128)])
             elif choice < 0.88:
