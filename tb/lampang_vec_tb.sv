@@ -105,6 +105,10 @@ module lampang_vec_tb;
   string test_name;
   int seed;
   int errors = 0;
+  int checked_completions = 0;
+  int checked_beats = 0;
+  int checked_frames = 0;
+  int checked_first_cycle = 0;
   int cycle = 0;
   int ring_cycle = 0;
   bit finished = 1'b0;
@@ -163,6 +167,8 @@ module lampang_vec_tb;
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
+      $display("%s: %0d completions, %0d store beats, %0d ring frames and %0d first-cycle transfers checked",
+               test_name, checked_completions, checked_beats, checked_frames, checked_first_cycle);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -257,6 +263,7 @@ module lampang_vec_tb;
     end
     if (uop_first_check) begin
       if (!moved) fail("sq_uop_ready low in the first cycle after the core reset");
+      checked_first_cycle++;
       uop_first_check <= 1'b0;
     end
     if (restart || flush) begin
@@ -286,6 +293,7 @@ module lampang_vec_tb;
     end
     if (mask_first_check) begin
       if (!moved) fail("sq_mask_ready low in the first cycle after the core reset");
+      checked_first_cycle++;
       mask_first_check <= 1'b0;
     end
     if (restart || flush) begin
@@ -364,6 +372,7 @@ module lampang_vec_tb;
       end
     end
     store_beats_seen++;
+    checked_beats++;
   endtask
 
   always @(posedge core_clk) begin
@@ -396,6 +405,7 @@ module lampang_vec_tb;
           end
           tag_state[tag] = TAG_DONE;
           phase_completed++;
+          checked_completions++;
           phase_last_completion = cycle;
         end
         TAG_DONE: fail($sformatf("completion of tag %0d seen twice", tag));
@@ -469,6 +479,7 @@ module lampang_vec_tb;
     ring_got_header = 1'b0;
     ring_position++;
     ring_state = RING_IDLE;
+    checked_frames++;
   endtask
 
   always @(posedge ring_clk) begin
