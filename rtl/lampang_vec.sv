@@ -194,7 +194,7 @@ module lampang_vec
     .status_count   (completed_count)
   );
 
-  // partitions; the ring passes nw, ne, se and sw in turn
+  // partitions, with the ring passing nw, ne, se and sw in turn
 
   vec_part u_part_nw (
     .core_clk       (core_clk),

@@ -63,7 +63,9 @@ module vec_compressor (
     return list;
   endfunction
 
-  // next window, listed a cycle ahead; a new mask can start in the cycle that ends the last one
+  // next window, listed a cycle ahead
+  // A new mask may start in the cycle that ends the previous one, so the window is taken
+  // from the held mask whenever nothing of the current one is left.
   assign next_window = (running && more) ? rest[31:0] : start_mask[31:0];
 
   // byte offsets summed in pairs to keep the adders shallow
@@ -96,8 +98,8 @@ module vec_compressor (
   assign base = emit_full ? pending - 6'd8 : pending;
   assign intake = running && more && (base < 6'd8);
 
-  // element k of byte b goes to position base + offset(b) + k; a window is only taken
-  // while base is below 8, so base is then the low bits of pending alone
+  // Element k of byte b goes to position base + offset(b) + k. A window is only taken
+  // while base is below 8, so base is then the low bits of pending alone.
   always_comb begin
     for (int b = 0; b < BYTES; b++) begin
       first[b] = {3'd0, pending[2:0]} + byte_offset[b];

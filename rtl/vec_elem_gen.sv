@@ -54,7 +54,7 @@ module vec_elem_gen
   logic launch;
   logic [63:0] ram_word;
 
-  // the current micro-op, else one issued in this cycle; later ones wait in order
+  // next word from the current micro-op or from one issuing now
   assign out_free = !out_valid || grp_ready;
   assign next_valid = current_valid || start;
   assign next_slot = current_valid ? current_slot : start_slot;
@@ -65,7 +65,7 @@ module vec_elem_gen
   assign next_is_last = next_word == next_last_word;
   assign launch = out_free && next_valid;
 
-  // index word read; the ram holds its output until the next read
+  // index word read, held by the ram until the next read
   assign read_enable[0] = launch && next_listed && !next_xi[3];
   assign read_enable[1] = launch && next_listed && next_xi[3];
   assign read_addr = {next_xi[2:0], next_word};
@@ -129,7 +129,7 @@ module vec_elem_gen
     end
   end
 
-  // group register; listed words come straight from the ram
+  // group register, with listed words straight from the ram
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

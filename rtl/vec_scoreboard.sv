@@ -13,7 +13,8 @@ module vec_scoreboard
   output logic                 hazard
 );
 
-  // regs: {xi, vs3, vs2, vs1, vd}; use: {writes_xi, reads_xi, reads_vs3, reads_vs2, reads_vs1, writes_vd}
+  // register fields {xi, vs3, vs2, vs1, vd}
+  // use flags {writes_xi, reads_xi, reads_vs3, reads_vs2, reads_vs1, writes_vd}
   logic [23:0] slot_regs [SLOTS];
   logic [5:0] slot_use [SLOTS];
   logic [SLOTS-1:0] conflict;
@@ -43,7 +44,7 @@ module vec_scoreboard
     return read_after_write || write_after_any || index_hazard;
   endfunction
 
-  // register use of each issued micro-op; the slot table says which are in flight
+  // register use of each issued micro-op, in flight while the slot table says so
   always_ff @(posedge clk) begin
     if (issue) begin
       slot_regs[issue_slot] <= head_regs;

@@ -124,7 +124,7 @@ module vec_slot_table
     end
   end
 
-  // slot states; a finished slot keeps its completion until it is sent
+  // slot states, a finished slot held until its completion is sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= '0;

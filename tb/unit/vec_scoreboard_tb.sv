@@ -258,8 +258,8 @@ module vec_scoreboard_tb;
       compare();
     end
 
-    // a scalar operand is not held by an older writer of the register it replaces;
-    // each micro-op becomes the head one step after it is the candidate
+    // A scalar operand is not held by an older writer of the register it replaces.
+    // Each micro-op becomes the head one step after it is the candidate.
     for (int s = 0; s < 8; s++) begin
       candidate = '{op_class: 3'd4, func: 4'd0, vd: 5'(20 + s), vs1: 5'd0, vs2: 5'd0, vs3: 5'd0, xi: 4'd15, listed: 1'b0, scalar_en: 1'b0, reserved_set: 1'b0};
       step(1'b1, s, 1'b1);
