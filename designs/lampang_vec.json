@@ -3,16 +3,26 @@
   "files": [
     "rtl/vec_pkg.sv",
     "rtl/lampang_vec.sv",
+    "rtl/vec_arb_round.sv",
+    "rtl/vec_arbiter.sv",
+    "rtl/vec_collector_copy.sv",
     "rtl/vec_compressor.sv",
     "rtl/vec_decode.sv",
     "rtl/vec_dispatch.sv",
     "rtl/vec_elem_gen.sv",
+    "rtl/vec_gather_unit.sv",
     "rtl/vec_index_store.sv",
     "rtl/vec_issue.sv",
+    "rtl/vec_load_beats.sv",
     "rtl/vec_mask_buffer.sv",
+    "rtl/vec_read_xbar.sv",
+    "rtl/vec_req_queue.sv",
     "rtl/vec_scoreboard.sv",
     "rtl/vec_slot_table.sv",
+    "rtl/vec_store_beats.sv",
     "rtl/vec_uop_queue.sv",
+    "rtl/vec_write_slots.sv",
+    "rtl/vec_write_xbar.sv",
     "rtl/vec_alu.sv",
     "rtl/vec_bank_if.sv",
     "rtl/vec_clock_gate.sv",
