@@ -191,6 +191,12 @@ module lampang_vec_tb;
     return (random_word() % 100) < percent;
   endfunction
 
+  function automatic logic [255:0] random_bits();
+    logic [255:0] bits;
+    for (int i = 0; i < 8; i++) bits[32*i +: 32] = random_word();
+    return bits;
+  endfunction
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -257,6 +263,7 @@ module lampang_vec_tb;
 
   always @(posedge core_clk) begin
     bit moved;
+    logic [255:0] junk;
     moved = sq_uop_valid && sq_uop_ready && core_rst_n;
     if (moved && uop_queue.size() != 0) begin
       accept_uop(uop_queue.pop_front());
@@ -275,6 +282,8 @@ module lampang_vec_tb;
       end
     end else if (moved || !sq_uop_valid) begin
       sq_uop_valid <= 1'b0;
+      junk = random_bits();
+      {sq_scalar, sq_uop_data} <= junk[95:0];
       if (streams_on && uop_queue.size() != 0 && !chance(uop_gap)) begin
         sq_uop_valid <= 1'b1;
         {sq_scalar, sq_uop_data} <= uop_queue[0];
@@ -287,6 +296,7 @@ module lampang_vec_tb;
 
   always @(posedge core_clk) begin
     bit moved;
+    logic [255:0] junk;
     moved = sq_mask_valid && sq_mask_ready && core_rst_n;
     if (moved && mask_queue.size() != 0) begin
       void'(mask_queue.pop_front());
@@ -305,6 +315,8 @@ module lampang_vec_tb;
       end
     end else if (moved || !sq_mask_valid) begin
       sq_mask_valid <= 1'b0;
+      junk = random_bits();
+      sq_mask_data <= junk[127:0];
       if (streams_on && mask_queue.size() != 0 && !chance(mask_gap)) begin
         sq_mask_valid <= 1'b1;
         sq_mask_data <= mask_queue[0];
@@ -331,6 +343,7 @@ module lampang_vec_tb;
       end
     end else if (moved || !ls_ld_valid) begin
       ls_ld_valid <= 1'b0;
+      ls_ld_data <= random_bits();
       if (streams_on && load_queue.size() != 0 && !chance(load_gap)) begin
         ls_ld_valid <= 1'b1;
         ls_ld_data <= load_queue[0];
