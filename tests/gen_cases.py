@@ -611,6 +611,28 @@ def case_ring(case):
     case.check_registers()
     case.ring(0, 0, 0)
     case.sync()
+
+    # back-to-back writes of the hold bit leave the last value in the core
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.ring(0, 1, 0, 0x00)
+    case.sync()
+    case.phase(idle=200)
+    for k in range(4):
+        case.integer(vm.INT_XOR, 26 + k, k, k + 8)
+    case.sync()
+    case.phase()
+    case.ring(0, 1, 0, 0x00)
+    case.ring(0, 1, 0, 0x01)
+    case.sync()
+    case.phase(idle=200, blocked=300)
+    case.integer(vm.INT_AND, 30, 1, 2)
+    case.ring(0, 1, 0, 0x00, delay=300)
+    case.sync()
+    case.phase()
+    case.check_registers(range(26, 31))
+    case.sync()
+
     case.phase()
     for node in range(vm.NODES):
         case.ring(node, 0, 1, 0)
