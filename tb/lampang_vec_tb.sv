@@ -580,7 +580,7 @@ module lampang_vec_tb;
     return cases[index][551:544];
   endfunction
 
-  // Reads one phase into the port queues; returns the index of its end record.
+  // one phase into the port queues, index left at its end record
   task automatic load_phase(inout int index);
     logic [551:0] entry;
     int tag;
@@ -711,9 +711,9 @@ module lampang_vec_tb;
     load_beats_owed = 0;
   endtask
 
-  // The sequencer changes shared state and the resets only at the falling
+  // the sequencer changes shared state and the resets only at the falling
   // edge of core_clk, so that the port drivers and the design both take the
-  // change at the next rising edge whatever order the simulator runs them in.
+  // change at the next rising edge whatever order the simulator runs them in
   task automatic run_case();
     int index;
     int end_index;
