@@ -26,7 +26,6 @@ module vec_decode
   logic is_fp;
   logic is_int;
   logic is_indexed;
-  logic unused;
 
   assign is_fp = op_class == CLASS_FP;
   assign is_int = op_class == CLASS_INT;
@@ -35,7 +34,6 @@ module vec_decode
   // status
   assign illegal = (op_class == 3'd7) || reserved_set || (is_fp && (func > FP_FMUL)) || (is_int && (func > INT_MOV));
   assign overlap = is_indexed && !reserved_set && ((vd == vs1) || (vd == vs2));
-  assign unused = illegal || overlap;
 
   // kind of work
   assign elementwise = !op_class[2];
@@ -43,12 +41,13 @@ module vec_decode
   assign mask_load = op_class == CLASS_MASK;
   assign beats = (op_class == CLASS_LOAD) || (op_class == CLASS_STORE);
 
-  // registers read and written
-  assign writes_vd = !unused && (op_class <= CLASS_LOAD);
-  assign reads_vs1 = !unused && (elementwise || (op_class == CLASS_STORE));
-  assign reads_vs2 = !unused && (is_indexed || ((is_fp || (is_int && (func != INT_MOV))) && !scalar_en));
-  assign reads_vs3 = !unused && is_fp && (func <= FP_FNMADD);
-  assign reads_xi = !unused && listed_op;
-  assign writes_xi = !unused && mask_load;
+  // Registers named by the micro-op. Illegal and overlapping micro-ops keep theirs, so they
+  // wait on the scoreboard like any other, which keeps the status out of the port path.
+  assign writes_vd = op_class <= CLASS_LOAD;
+  assign reads_vs1 = elementwise || (op_class == CLASS_STORE);
+  assign reads_vs2 = is_indexed || ((is_fp || (is_int && (func != INT_MOV))) && !scalar_en);
+  assign reads_vs3 = is_fp && (func <= FP_FNMADD);
+  assign reads_xi = listed_op;
+  assign writes_xi = mask_load;
 
 endmodule

@@ -108,7 +108,8 @@ module vec_scoreboard_tb;
     end
   endtask
 
-  // registers each micro-op reads and writes, from the operation tables
+  // registers each micro-op names, from the operation tables; illegal and overlapping
+  // micro-ops wait on the registers they name like any other
   function automatic use_t usage(input uop_t u);
     use_t x;
     x.vreads = '0;
@@ -117,9 +118,6 @@ module vec_scoreboard_tb;
     x.xwrites = '0;
     x.illegal = (u.op_class == 3'd7) || u.reserved_set || ((u.op_class == 3'd0) && (u.func > 4'd6)) || ((u.op_class == 3'd1) && (u.func > 4'd14));
     x.overlap = !x.illegal && ((u.op_class == 3'd2) || (u.op_class == 3'd3)) && ((u.vd == u.vs1) || (u.vd == u.vs2));
-    if (x.illegal || x.overlap) begin
-      return x;
-    end
     case (u.op_class)
       3'd0: begin
         x.vwrites[u.vd] = 1'b1;
