@@ -3,7 +3,7 @@ source flow/common/scan.tcl
 source flow/common/clock_tree.tcl
 
 read_physical
-load_stage 3_place {slow fast}
+load_stage 3_place {slow typical fast}
 
 # Clock tree on M5 and above, skew bounded. Its buffers are LVT, because
 # the 5% derate on a slower tree's insertion costs more than their leakage.
@@ -23,7 +23,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Hold inside a block reads a few ps worse in flat timing than alone.
-repair_timing -setup -hold -setup_margin 10 -hold_margin 5
+repair_setup_then_hold 10 5
 detailed_placement
 check_placement
 

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 
 read_physical
-load_stage 5_2_detail_route {slow fast} 1
+load_stage 5_2_detail_route {slow typical fast} 1
 
 # Fill every row. Plain fillers only: decaps placed after routing can break
 # spacing to the wires.

@@ -124,6 +124,17 @@ proc load_stage {stage corners {clock_tree_built 0}} {
   set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
 }
 
+# Setup first, then hold on SLVT buffers alone. Their delay grows least from
+# FF to SS (1.73 times, against 1.91 for RVT), so a hold pad at FF costs the
+# least setup at SS, where the bank inputs have no time to spare.
+proc repair_setup_then_hold {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+  set slower [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+  set_dont_use $slower
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $slower
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb

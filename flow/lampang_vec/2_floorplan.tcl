@@ -51,8 +51,8 @@ set input_rows 5.4
 set pin_offset 0.060
 set spine_middle [expr {$west_x + $part_width + $spine_width / 2.0}]
 set core_top [expr {$height - $margin}]
-set sram_pin [expr {[snap_down [expr {$core_top - $input_rows - $pin_offset - $m4_offset}] $m4_pitch] + $m4_offset}]
-set sram_y [expr {$sram_pin + $pin_offset - $sram_height}]
+set sram_pin [expr {[snap_down [expr {$core_top - $input_rows - $sram_height + $pin_offset - $m4_offset}] $m4_pitch] + $m4_offset}]
+set sram_y [expr {$sram_pin - $pin_offset}]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -77,6 +77,14 @@ set channel [odb::dbBlockage_create $block \
   [expr {round(($spine_middle - $sram_channel / 2.0) * $dbu)}] [expr {round($sram_y * $dbu)}] \
   [expr {round(($spine_middle + $sram_channel / 2.0) * $dbu)}] [expr {round(($sram_y + $sram_height) * $dbu)}]]
 $channel setSoft
+
+# The channels between the partitions of a column carry wires, so the
+# placer keeps the spine's logic out of them.
+foreach {low high} [list $west_x [expr {$west_x + $part_width}] $east_x [expr {$east_x + $part_width}]] {
+  set lane [odb::dbBlockage_create $block [expr {round($low * $dbu)}] [expr {round(($south_y + $part_height) * $dbu)}] \
+    [expr {round($high * $dbu)}] [expr {round($north_y * $dbu)}]]
+  $lane setSoft
+}
 
 # ports: sequencer north and load-store south, both at the spine; ring,
 # its clock and reset and scan west, in the channel between the partitions
