@@ -6,3 +6,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,vec_part,5_2_detail_route,-27.8,-15185.4,-10.8,1,632,8342,425873f
 2026-12-22,vec_part,6_final,-4.0,-40.7,-27.6,3,0,8342,9b2c26c
 2026-12-22,vec_part,6_final,-6.5,-26.7,-26.5,3,0,7838,9b2c26c
+2026-12-22,vec_part,6_final,0.0,0.0,-35.4,0,0,7838,59fe59e
+2026-12-22,vec_part,6_final,-15.5,-15.5,-7.7,0,0,7838,2317bf0
+2026-12-22,lampang_vec,6_final,0.0,0.0,-6.4,0,0,41581,59fe59e
