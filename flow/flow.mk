@@ -20,10 +20,8 @@ $(PART)/2_floorplan.odb: $(PART)/1_synth.v constraints/vec_part.sdc flow/vec_par
   flow/vec_part/pins.tcl $(FLOW_COMMON)
 	$(call layout,$(part_settings),flow/vec_part/2_floorplan.tcl,$(PART)/2_floorplan.log)
 
-$(PART)/3_place.odb: $(PART)/2_floorplan.odb flow/vec_part/3_place.tcl
+$(PART)/3_place.odb $(PART)/3_place.def $(PART)/3_place.v &: $(PART)/2_floorplan.odb flow/vec_part/3_place.tcl
 	$(call layout,$(part_settings),flow/vec_part/3_place.tcl,$(PART)/3_place.log)
-
-$(PART)/3_place.def $(PART)/3_place.v: $(PART)/3_place.odb
 
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/common/4_cts.tcl
 	$(call layout,$(part_settings),flow/common/4_cts.tcl,$(PART)/4_cts.log)
@@ -34,10 +32,8 @@ $(PART)/5_1_global_route.odb: $(PART)/4_cts.odb flow/common/5_1_global_route.tcl
 $(PART)/5_2_detail_route.odb: $(PART)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
 	$(call layout,$(part_settings),flow/common/5_2_detail_route.tcl,$(PART)/5_2_detail_route.log)
 
-$(PART)/6_final.odb: $(PART)/5_2_detail_route.odb flow/common/6_final.tcl
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v &: $(PART)/5_2_detail_route.odb flow/common/6_final.tcl
 	$(call layout,$(part_settings),flow/common/6_final.tcl,$(PART)/6_final.log)
-
-$(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
 
 # the GDS merge; the banks have no layout and stay black boxes
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -64,7 +60,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v constraints/lampang_vec.sdc flow/lampan
   $(PART_VIEWS) $(FLOW_COMMON)
 	$(call layout,$(top_settings),flow/lampang_vec/2_floorplan.tcl,$(TOP)/2_floorplan.log)
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/lampang_vec/3_place.tcl
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/2_floorplan.odb flow/lampang_vec/3_place.tcl
 	$(call layout,$(top_settings),flow/lampang_vec/3_place.tcl,$(TOP)/3_place.log)
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/common/4_cts.tcl
@@ -76,10 +72,8 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/common/5_1_global_route.tcl
 $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
 	$(call layout,$(top_settings),flow/common/5_2_detail_route.tcl,$(TOP)/5_2_detail_route.log)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_detail_route.odb flow/common/6_final.tcl
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_detail_route.odb flow/common/6_final.tcl
 	$(call layout,$(top_settings),flow/common/6_final.tcl,$(TOP)/6_final.log)
-
-$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # the partitions' own GDS goes in whole
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds scripts/def_to_gds.py

@@ -45,11 +45,13 @@ pins; their origin now puts the lowest pin on a track.
      - 0
      - 0.0 / -6.4
 
-The top's tree clocks its own registers at about 178 ps and the partitions'
-clock pins at 48 ps, which with the 220 ps of insertion in the partition's
-SS view puts the partitions' registers about 90 ps after the top's. The
-tree could not pull the partition pins earlier, and it did not delay the
-top's registers, so cross-level skew is above the plan's 60 ps. The
-stand-in run used the flow of commit 59fe59e with the SRAM and channel
+The top's tree balances the partitions by the insertion delay in their
+timing views. At SS its own registers average 262 ps, and the partitions'
+clock pins see the clock at 103 to 117 ps, which with about 150 ps of
+insertion in the view (136 ps mean in the routed partition itself) puts the
+partitions' registers within some 10 ps of the top's on average. Flat
+timing has not been run to confirm it.
+
+The stand-in run used the flow of commit 59fe59e with the SRAM and channel
 changes that 2317bf0 then committed. The floorplan check passes on it.
 Sign-off was not run on the top.

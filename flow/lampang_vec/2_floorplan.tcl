@@ -20,14 +20,26 @@ set part_height [microns [$partition getHeight]]
 set margin 1.08
 set south_y [snap_up $margin $m4_pitch]
 set north_y [snap_up [expr {$south_y + $part_height + $column_channel}] $m4_pitch]
+
+# The spine is 48 um wide for its buses, wider only if the top's own cells
+# would fill more than half of it.
+set top_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "vec_part"} {
+    set top_area [expr {$top_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set spine_height [expr {$north_y + $part_height - $south_y}]
+set spine_width [expr {max($spine_width, [snap_up [expr {$top_area / 0.5 / $spine_height}] $site_width])}]
 set west_x $margin
 set east_x [snap_up [expr {$west_x + $part_width + $spine_width}] $site_width]
 set core_width [snap_up [expr {$east_x + $part_width - $margin}] $site_width]
 set core_height [snap_up [expr {$north_y + $part_height - $margin}] $row_height]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
-puts [format "top %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um" \
-  $width $height [expr {$width / $height}] $part_width $part_height]
+puts [format "top %.3f x %.3f um (%.2f:1), spine %.2f um for %.0f um2, partitions %.3f x %.3f um" \
+  $width $height [expr {$width / $height}] $spine_width $top_area $part_width $part_height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
