@@ -13,7 +13,8 @@ part_settings = DESIGN=vec_part BUILD_DIR=$(PART) NETLIST=$(PART)/1_synth.v \
 top_settings = DESIGN=lampang_vec BUILD_DIR=$(TOP) NETLIST=$(TOP)/1_synth.v \
   SDC=constraints/lampang_vec.sdc THREADS=$(LAYOUT_THREADS) BLOCKS=vec_part BLOCK_VIEWS=$(BUILD)
 
-.PHONY: floorplan-part place-part cts-part route-part layout-part abstract-part floorplan-check picture-part \
+.PHONY: floorplan-part place-part cts-part route-part layout-part abstract-part floorplan-check \
+  floorplan-check-routed floorplan-check-top picture-part \
   floorplan-top place-top cts-top route-top layout-top picture-top
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.v constraints/vec_part.sdc flow/vec_part/2_floorplan.tcl \
@@ -95,6 +96,13 @@ layout-top: $(TOP)/6_final.gds
 
 floorplan-check: $(PART)/3_place.odb
 	$(call layout,DB=$<,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
+
+floorplan-check-routed: $(PART)/6_final.odb $(TOP)/6_final.odb
+	$(call layout,DB=$(PART)/6_final.odb,scripts/check_floorplan.tcl,$(PART)/check_floorplan_routed.log)
+	$(call layout,DB=$(TOP)/6_final.odb,scripts/check_floorplan.tcl,$(TOP)/check_floorplan_routed.log)
+
+floorplan-check-top: $(TOP)/3_place.odb
+	$(call layout,DB=$<,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
 
 # picture of the last partition stage written as DEF
 PART_PICTURE_DEF ?= $(PART)/6_final.def

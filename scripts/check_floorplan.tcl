@@ -1,5 +1,5 @@
-# Holds a placed or routed partition to its floorplan and scan targets.
-# Run in the router from the project root, with DB set to the database.
+# Run in the router from the project root, with DB set to a placed or
+# routed database of either level.
 set failures 0
 
 proc fail {text} {
@@ -14,6 +14,36 @@ proc pass {text} {
 
 proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# signal wire shapes of a routed database, as {layer x0 y0 x1 y1} in dbu
+proc signal_shapes {} {
+  set shapes {}
+  set walker [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc layers_above {shapes top} {
+  set levels {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
+  set above 0
+  foreach shape $shapes {
+    if {[dict get $levels [lindex $shape 0]] > [dict get $levels $top]} {
+      incr above
+    }
+  }
+  return $above
 }
 
 read_db $::env(DB)
@@ -506,6 +536,26 @@ if {$level eq "vec_part"} {
   } else {
     pass "$supply_pins supply pins, all on M6 straps outside the bands"
   }
+  if {$routed} {
+    set shapes [signal_shapes]
+    set in_bands 0
+    foreach shape $shapes {
+      if {[lindex $shape 0] ne "M6"} {
+        continue
+      }
+      foreach band $bands {
+        if {[um [lindex $shape 4]] > [lindex $band 0] && [um [lindex $shape 2]] < [lindex $band 1]} {
+          incr in_bands
+        }
+      }
+    }
+    set above [layers_above $shapes M6]
+    if {$in_bands || $above} {
+      fail "$in_bands signal wires on M6 inside the bands, $above above M6"
+    } else {
+      pass "[llength $shapes] signal wires, none above M6 and none on M6 inside the bands"
+    }
+  }
 
   # free M6 tracks over the inner column, against the nets of the outer banks
   if {[llength $column_edges] == 2} {
@@ -746,6 +796,14 @@ if {$level eq "vec_part"} {
     fail "routing does not stop at M7"
   } else {
     pass "routing up to M7"
+  }
+  if {$routed} {
+    set above [layers_above [signal_shapes] M7]
+    if {$above} {
+      fail "$above signal wires above M7"
+    } else {
+      pass "no signal wire above M7"
+    }
   }
   set straps {}
   foreach net [$block getNets] {
