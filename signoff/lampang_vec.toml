@@ -71,17 +71,18 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched during layout; the RTL ties scan_out low"
 
 # Feed points stand for the chip's grid above M9: one every 40 um on the M9
-# straps of each net, which lie 20 um apart from 5 um into the core.
+# straps of each net, whose centres lie 20 um apart, VSS from 6.08 um and VDD
+# from 9.28 um.
 [power]
 sources.VDD = [
-  ["M9", 6.88, 20.0], ["M9", 46.88, 20.0], ["M9", 86.88, 20.0], ["M9", 126.88, 20.0], ["M9", 166.88, 20.0], ["M9", 206.88, 20.0], ["M9", 246.88, 20.0],
-  ["M9", 6.88, 60.0], ["M9", 46.88, 60.0], ["M9", 86.88, 60.0], ["M9", 126.88, 60.0], ["M9", 166.88, 60.0], ["M9", 206.88, 60.0], ["M9", 246.88, 60.0],
-  ["M9", 6.88, 100.0], ["M9", 46.88, 100.0], ["M9", 86.88, 100.0], ["M9", 126.88, 100.0], ["M9", 166.88, 100.0], ["M9", 206.88, 100.0], ["M9", 246.88, 100.0],
-  ["M9", 6.88, 140.0], ["M9", 46.88, 140.0], ["M9", 86.88, 140.0], ["M9", 126.88, 140.0], ["M9", 166.88, 140.0], ["M9", 206.88, 140.0], ["M9", 246.88, 140.0],
+  ["M9", 9.28, 20.0], ["M9", 49.28, 20.0], ["M9", 89.28, 20.0], ["M9", 129.28, 20.0], ["M9", 169.28, 20.0], ["M9", 209.28, 20.0], ["M9", 249.28, 20.0],
+  ["M9", 9.28, 60.0], ["M9", 49.28, 60.0], ["M9", 89.28, 60.0], ["M9", 129.28, 60.0], ["M9", 169.28, 60.0], ["M9", 209.28, 60.0], ["M9", 249.28, 60.0],
+  ["M9", 9.28, 100.0], ["M9", 49.28, 100.0], ["M9", 89.28, 100.0], ["M9", 129.28, 100.0], ["M9", 169.28, 100.0], ["M9", 209.28, 100.0], ["M9", 249.28, 100.0],
+  ["M9", 9.28, 140.0], ["M9", 49.28, 140.0], ["M9", 89.28, 140.0], ["M9", 129.28, 140.0], ["M9", 169.28, 140.0], ["M9", 209.28, 140.0], ["M9", 249.28, 140.0],
 ]
 sources.VSS = [
-  ["M9", 10.08, 20.0], ["M9", 50.08, 20.0], ["M9", 90.08, 20.0], ["M9", 130.08, 20.0], ["M9", 170.08, 20.0], ["M9", 210.08, 20.0], ["M9", 250.08, 20.0],
-  ["M9", 10.08, 60.0], ["M9", 50.08, 60.0], ["M9", 90.08, 60.0], ["M9", 130.08, 60.0], ["M9", 170.08, 60.0], ["M9", 210.08, 60.0], ["M9", 250.08, 60.0],
-  ["M9", 10.08, 100.0], ["M9", 50.08, 100.0], ["M9", 90.08, 100.0], ["M9", 130.08, 100.0], ["M9", 170.08, 100.0], ["M9", 210.08, 100.0], ["M9", 250.08, 100.0],
-  ["M9", 10.08, 140.0], ["M9", 50.08, 140.0], ["M9", 90.08, 140.0], ["M9", 130.08, 140.0], ["M9", 170.08, 140.0], ["M9", 210.08, 140.0], ["M9", 250.08, 140.0],
+  ["M9", 6.08, 20.0], ["M9", 46.08, 20.0], ["M9", 86.08, 20.0], ["M9", 126.08, 20.0], ["M9", 166.08, 20.0], ["M9", 206.08, 20.0], ["M9", 246.08, 20.0],
+  ["M9", 6.08, 60.0], ["M9", 46.08, 60.0], ["M9", 86.08, 60.0], ["M9", 126.08, 60.0], ["M9", 166.08, 60.0], ["M9", 206.08, 60.0], ["M9", 246.08, 60.0],
+  ["M9", 6.08, 100.0], ["M9", 46.08, 100.0], ["M9", 86.08, 100.0], ["M9", 126.08, 100.0], ["M9", 166.08, 100.0], ["M9", 206.08, 100.0], ["M9", 246.08, 100.0],
+  ["M9", 6.08, 140.0], ["M9", 46.08, 140.0], ["M9", 86.08, 140.0], ["M9", 126.08, 140.0], ["M9", 166.08, 140.0], ["M9", 206.08, 140.0], ["M9", 246.08, 140.0],
 ]
