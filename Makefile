@@ -82,7 +82,7 @@ ci:
 
 # Each level is signed off whole, the partition first; a failing check does
 # not stop the ones after it, and the target fails at the end.
-SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/flat_timing.py scripts/floorplan_figures.py
+SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/flat_timing.py scripts/floorplan_figures.py scripts/electrical_figures.py
 
 signoff:
 	$(MAKE) layout-part
@@ -92,6 +92,7 @@ signoff:
 	signoff run signoff/lampang_vec.toml || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do python3 $$script || status=1; done; \
 	sh tools/xcheck.sh || status=1; \
+	$(MAKE) floorplan-check-routed || status=1; \
 	exit $$status
 
 model:
