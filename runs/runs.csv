@@ -9,3 +9,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,vec_part,6_final,0.0,0.0,-35.4,0,0,7838,59fe59e
 2026-12-22,vec_part,6_final,-15.5,-15.5,-7.7,0,0,7838,2317bf0
 2026-12-22,lampang_vec,6_final,0.0,0.0,-6.4,0,0,41581,59fe59e
+2026-12-22,lampang_vec,3_place,-4708.9,-9136772.4,9.5,,,68451,8c56447
