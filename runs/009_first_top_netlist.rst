@@ -34,6 +34,6 @@ more than half of it, so this netlist widens it to 214 um.
 
 The worst path runs through about 180 cells from ``ls_ld_valid`` to the
 dispatch's read-address registers, so it is a matter for the RTL, not for
-placement. The run stopped at placement; the outline fails the check's
-1.6:1 by design, and nothing later was tried. The run used the flow of
+placement. The run stopped at placement, and nothing later was tried. At
+2.63:1 the outline fails the floorplan check, as it should. The run used the flow of
 commit 2317bf0 with the spine rule that 8c56447 committed.
