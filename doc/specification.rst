@@ -279,8 +279,10 @@ A completion is sent on ``sq_cpl_data`` with the micro-op's tag in bits 13:0
 and the status in bits 15:14. Completions may come out of order. A micro-op
 that processes no element (a listed operation whose index register has a
 count of 0) completes at issue. A micro-op with status 1 or 2 also completes
-at issue. Completions have no ready, so a completion FIFO of ``SLOTS`` entries
-holds those that meet in one cycle.
+at issue, after the scoreboard has released the registers it names.
+Completions have no ready, so a finished micro-op keeps its slot until its
+completion is sent. Finished slots are sent one a cycle in rotating order, so
+the slots serve as a completion FIFO of ``SLOTS`` entries.
 
 Issue and ordering
 ------------------
@@ -314,10 +316,11 @@ Mask loads
 
 A mask load waits at the head of the queue until a mask is held from the mask
 port. The mask port holds one mask, and is ready while that holder is empty.
-The compressor writes one index word a cycle, so a mask with 64 bits set
-takes 8 cycles, a full mask 16 and an empty mask none. Bit ``e`` of the mask
-lists element ``e``. The compressor writes the count when the last word is
-written, and the mask load then completes.
+Bit ``e`` of the mask lists element ``e``. The compressor examines 32 mask
+bits a cycle and writes at most one index word a cycle, so a full mask takes
+17 cycles, an empty mask 1, and a random mask with half its bits set about
+9.5. The compressor writes the count with the last word, and the mask load
+then completes.
 
 Element pipeline
 ----------------
