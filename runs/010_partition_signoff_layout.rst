@@ -1,0 +1,34 @@
+Partition sign-off: layout, decks and clocks
+============================================
+
+The routed partition of commit 2317bf0 (GDS streamed again after the make
+fix of 8c56447) was run through the sign-off groups that judge the layout,
+a few at a time.
+
+::
+
+  PASS  placement    4 of 4 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  electrical   13 of 13 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 658 s
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  clocks       16 of 16 items passed
+  FAIL  slack        setup func SS -18.8 ps (60 endpoints), hold FF -1.4 ps (3 endpoints)
+
+The first LVS run failed, because the GDS was older than the database:
+the make rule for the stage's DEF had no recipe of its own, so a new layout
+did not stream a new GDS.
+
+::
+
+  fail gds/cells: 70854 cells differ between the GDS and the database
+  fail gds/wires: 261111 wires, vias or pins of the database are missing from the GDS
+
+The DEF and netlist are now targets of the stage that writes them, and LVS
+passes on the new GDS. Power and drop were not run: they need the workload
+on the final netlist. The slack misses are those of record 007.
