@@ -112,7 +112,13 @@ module lampang_vec_tb;
   int cycle = 0;
   int ring_cycle = 0;
   bit finished = 1'b0;
-  int unsigned random_state;
+  // one random stream per port, so that the order in which the simulator
+  // runs the port processes never changes what each port draws
+  localparam int STREAM_UOP = 0;
+  localparam int STREAM_MASK = 1;
+  localparam int STREAM_LOAD = 2;
+  localparam int STREAM_STORE = 3;
+  int unsigned random_state [4];
 
   logic [551:0] cases [RECORDS];
 
@@ -180,20 +186,20 @@ module lampang_vec_tb;
     end
   endtask
 
-  function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+  function automatic int unsigned random_word(input int stream);
+    random_state[stream] ^= random_state[stream] << 13;
+    random_state[stream] ^= random_state[stream] >> 17;
+    random_state[stream] ^= random_state[stream] << 5;
+    return random_state[stream];
   endfunction
 
-  function automatic bit chance(input int percent);
-    return (random_word() % 100) < percent;
+  function automatic bit chance(input int stream, input int percent);
+    return (random_word(stream) % 100) < percent;
   endfunction
 
-  function automatic logic [255:0] random_bits();
+  function automatic logic [255:0] random_bits(input int stream);
     logic [255:0] bits;
-    for (int i = 0; i < 8; i++) bits[32*i +: 32] = random_word();
+    for (int i = 0; i < 8; i++) bits[32*i +: 32] = random_word(stream);
     return bits;
   endfunction
 
@@ -282,9 +288,9 @@ module lampang_vec_tb;
       end
     end else if (moved || !sq_uop_valid) begin
       sq_uop_valid <= 1'b0;
-      junk = random_bits();
+      junk = random_bits(STREAM_UOP);
       {sq_scalar, sq_uop_data} <= junk[95:0];
-      if (streams_on && uop_queue.size() != 0 && !chance(uop_gap)) begin
+      if (streams_on && uop_queue.size() != 0 && !chance(STREAM_UOP, uop_gap)) begin
         sq_uop_valid <= 1'b1;
         {sq_scalar, sq_uop_data} <= uop_queue[0];
       end
@@ -315,9 +321,9 @@ module lampang_vec_tb;
       end
     end else if (moved || !sq_mask_valid) begin
       sq_mask_valid <= 1'b0;
-      junk = random_bits();
+      junk = random_bits(STREAM_MASK);
       sq_mask_data <= junk[127:0];
-      if (streams_on && mask_queue.size() != 0 && !chance(mask_gap)) begin
+      if (streams_on && mask_queue.size() != 0 && !chance(STREAM_MASK, mask_gap)) begin
         sq_mask_valid <= 1'b1;
         sq_mask_data <= mask_queue[0];
       end
@@ -343,8 +349,8 @@ module lampang_vec_tb;
       end
     end else if (moved || !ls_ld_valid) begin
       ls_ld_valid <= 1'b0;
-      ls_ld_data <= random_bits();
-      if (streams_on && load_queue.size() != 0 && !chance(load_gap)) begin
+      ls_ld_data <= random_bits(STREAM_LOAD);
+      if (streams_on && load_queue.size() != 0 && !chance(STREAM_LOAD, load_gap)) begin
         ls_ld_valid <= 1'b1;
         ls_ld_data <= load_queue[0];
       end
@@ -401,7 +407,7 @@ module lampang_vec_tb;
     if (restart) begin
       ls_st_ready <= 1'b1;
     end else begin
-      ls_st_ready <= !chance(store_stall);
+      ls_st_ready <= !chance(STREAM_STORE, store_stall);
     end
   end
 
@@ -783,8 +789,10 @@ module lampang_vec_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 32'h9e3779b9 ^ (seed * 32'h01000193);
-    if (random_state == 0) random_state = 1;
+    for (int i = 0; i < 4; i++) begin
+      random_state[i] = 32'h9e3779b9 ^ ((seed * 4 + i) * 32'h01000193);
+      if (random_state[i] == 0) random_state[i] = 1;
+    end
     for (int i = 0; i < TAGS; i++) tag_state[i] = TAG_IDLE;
     for (int i = 0; i < RECORDS; i++) cases[i] = '0;
     if (test_name == "random") begin
