@@ -690,6 +690,21 @@ def case_core_reset(case):
         case.ring(node, 0, 1)
     case.sync()
 
+    # every input port busy at the edge where the core reset begins
+    case.phase(no_gaps=True, load_gap=0)
+    for k in range(3):
+        case.load(24 + k, [fp_value(rng) for _ in range(128)])
+    for k in range(40):
+        case.mask_load(8 + k % 4, 0)
+        case.integer(vm.INT_ADD, 20, 1, 2, xi=12, listed=1)
+    case.core_reset(delay=28, length=8)
+    case.phase()
+    case.load_random(range(20, 28), fp_value)
+    case.sync()
+    case.phase()
+    case.check_registers(range(20, 28))
+    case.sync()
+
     # status read in flight when the core reset begins
     count = case.model.completed
     assert 0 < count < 256
