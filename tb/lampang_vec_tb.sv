@@ -129,23 +129,23 @@ module lampang_vec_tb;
   bit ring_go = 1'b0;
   int phase_number = 0;
   int phase_start = 0;
-  int phase_flags;
-  int phase_figure;
-  int phase_idle;
-  int phase_blocked;
-  int phase_watchdog;
-  int uop_gap;
-  int mask_gap;
-  int load_gap;
-  int store_stall;
-  int phase_uops;
-  int phase_accepted;
-  int phase_completed;
-  int phase_elements;
-  int phase_first_accept;
-  int phase_last_completion;
+  int phase_flags = 0;
+  int phase_figure = 0;
+  int phase_idle = 0;
+  int phase_blocked = 0;
+  int phase_watchdog = 0;
+  int uop_gap = 0;
+  int mask_gap = 0;
+  int load_gap = 0;
+  int store_stall = 0;
+  int phase_uops = 0;
+  int phase_accepted = 0;
+  int phase_completed = 0;
+  int phase_elements = 0;
+  int phase_first_accept = -1;
+  int phase_last_completion = 0;
   int phase_tags[$];
-  int store_beats_seen;
+  int store_beats_seen = 0;
 
   logic [95:0] uop_queue[$];
   logic [127:0] mask_queue[$];
@@ -359,7 +359,7 @@ module lampang_vec_tb;
 
   // store port
   bit store_held = 1'b0;
-  logic [255:0] store_held_data;
+  logic [255:0] store_held_data = '0;
 
   task automatic check_store_beat(input logic [255:0] seen);
     logic [551:0] expected;
@@ -445,7 +445,7 @@ module lampang_vec_tb;
   int ring_position = 0;
   int ring_timer = 0;
   int ring_last_header = 0;
-  logic [551:0] ring_item;
+  logic [551:0] ring_item = '0;
   bit ring_expect = 1'b0;
   bit ring_got_header = 1'b0;
 
