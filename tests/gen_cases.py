@@ -691,7 +691,8 @@ def case_core_reset(case):
     case.sync()
 
     # every input port busy at the edge where the core reset begins
-    case.phase(no_gaps=True, load_gap=0)
+    case.phase(no_gaps=True, load_gap=0, store_stall=100)
+    case.store(3)
     for k in range(3):
         case.load(24 + k, [fp_value(rng) for _ in range(128)])
     for k in range(40):
