@@ -69,9 +69,12 @@ early: synth-part synth-top
 	signoff run signoff/vec_part.toml --early $(PART_EARLY)
 	signoff run signoff/lampang_vec.toml --early $(BUILD)/lampang_vec/1_synth.v
 
+# checks on the sources that CI runs at both levels
+CI_CHECKS := lock,design,bench,mutants
+
 ci:
-	signoff run signoff/vec_part.toml --only lock,design,bench
-	signoff run signoff/lampang_vec.toml --only lock,design,bench
+	signoff run signoff/vec_part.toml --only $(CI_CHECKS)
+	signoff run signoff/lampang_vec.toml --only $(CI_CHECKS)
 	$(MAKE) synth-part
 	$(MAKE) place-part
 	$(MAKE) eq-part EQ_NETLIST=$(PART_PLACED_NETLIST)
