@@ -1,6 +1,6 @@
 # klayout -zz -r scripts/def_to_gds.py -rd design=D.def -rd stream=G.gds -rd lefs="A B" -rd cells="X Y" -rd empty=REGEX
-# Streams a routed DEF and puts in the layouts of its cells. Cells whose name
-# matches the empty pattern have no layout and stay as empty black boxes.
+# Cells named like the empty pattern have no layout and stay empty, as black
+# boxes.
 import os
 import re
 import pya
@@ -15,27 +15,30 @@ options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
+placed = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
 
-library = pya.Layout()
+# A cell read again replaces the empty one that the DEF placed, so a block's
+# GDS brings its own cells in without doubling the kit's.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cells.split():
-    library.read(path)
+    layout.read(path, merge)
 
 allowed_empty = re.compile(empty) if empty else None
 missing = []
-for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index():
+for cell in layout.each_cell():
+    if cell.name not in placed:
         continue
-    name = cell.name
-    source = library.cell(name)
-    if source is not None:
-        cell.clear()
-        cell.copy_tree(source)
-    elif allowed_empty and allowed_empty.fullmatch(name):
+    if allowed_empty and allowed_empty.fullmatch(cell.name):
         cell.clear()
     elif cell.is_empty():
-        missing.append(name)
-
+        missing.append(cell.name)
 if missing:
     raise RuntimeError("no layout for %d cells, such as %s" % (len(missing), ", ".join(missing[:5])))
+
+# keep only what the design instantiates
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
 layout.write(stream)
-print("wrote %s: %d cells" % (stream, layout.cells()))
+print("wrote %s: %d cells under %s" % (stream, len(top.called_cells()), top.name))
