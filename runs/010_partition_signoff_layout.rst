@@ -32,3 +32,16 @@ did not stream a new GDS.
 The DEF and netlist are now targets of the stage that writes them, and LVS
 passes on the new GDS. Power and drop were not run: they need the workload
 on the final netlist. The slack misses are those of record 007.
+
+Power and drop, run afterwards on the same layout with the workload on the
+final netlist, both pass.
+
+::
+
+  PASS  power        4 of 4 items passed, 355 s
+  PASS  ir           2 of 2 items passed, 464 s
+  power_mw=38.241 macro_power_mw=30.117 ir_drop_pct=0.959 ir_drop_mv=6.713
+
+The drop of 0.96% leaves little of the partition's 1.0% share. The M6
+straps stand only between the reserved bands, a pair every 4.32 um, and no
+denser grid was tried.
