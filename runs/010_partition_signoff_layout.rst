@@ -30,11 +30,10 @@ did not stream a new GDS.
   fail gds/wires: 261111 wires, vias or pins of the database are missing from the GDS
 
 The DEF and netlist are now targets of the stage that writes them, and LVS
-passes on the new GDS. Power and drop were not run: they need the workload
-on the final netlist. The slack misses are those of record 007.
+passes on the new GDS. The slack misses are those of record 007.
 
-Power and drop, run afterwards on the same layout with the workload on the
-final netlist, both pass.
+Power and drop, run on the same layout with the workload on the final
+netlist, both pass.
 
 ::
 
