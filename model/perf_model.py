@@ -6,13 +6,14 @@ import statistics
 LANES = 8
 BANKS = 16
 QUEUE_DEPTH = 8
-WINDOW = 4
 SLOTS = 8
 WRITE_DISTANCE = 10
 READ_LATENCY = 3
 ADDRESS_DEPTH = 4
-ADDRESS_REQUESTS = 2
-ROUNDS = 3
+CANDIDATES = 6
+ADDRESS_CANDIDATES = 2
+OFFERS = 2
+PORTS = 2
 
 NORMAL = 0
 INDEX = 1
@@ -32,6 +33,7 @@ class MicroOp:
         self.index_values = index_values
         self.registers = {vd} | {r for r in sources if r is not None}
         self.unwritten = len(elements)
+        self.accepted = None
         self.finish = None
 
 
@@ -50,16 +52,18 @@ class Element:
         self.dest = dest
         self.dest_inplace = dest_inplace
 
+    def remaining(self):
+        return frozenset(op for op, flag in enumerate(self.pending) if flag)
+
 
 def queue_element(uop, number):
     if uop.kind in ("gather", "scatter"):
         return Element(uop, number, INDEX, [bank_of(uop.sources[1], number)],
                        [False], None, False)
-    inplace_op = uop.vd in uop.sources
     banks = [None if r is None else bank_of(r, number) for r in uop.sources]
     inplace = [r == uop.vd for r in uop.sources]
     return Element(uop, number, NORMAL, banks, inplace,
-                   bank_of(uop.vd, number), inplace_op)
+                   bank_of(uop.vd, number), uop.vd in uop.sources)
 
 
 def source_element(index_element):
@@ -76,15 +80,73 @@ def source_element(index_element):
 
 
 class Row:
-    __slots__ = ("elements",)
+    __slots__ = ("elements", "sequence")
 
-    def __init__(self, elements):
+    def __init__(self, elements, sequence):
         self.elements = elements
+        self.sequence = sequence
+
+
+class Address:
+    __slots__ = ("index", "source", "landing")
+
+    def __init__(self, index, landing):
+        self.index = index
+        self.source = None
+        self.landing = landing
+
+
+class Candidate:
+    """One entry of a lane's stage-1 register."""
+    __slots__ = ("element", "operands", "remaining", "needs_entry", "age")
+
+    def __init__(self, element, operands, remaining, needs_entry, age):
+        self.element = element
+        self.operands = operands
+        self.remaining = remaining
+        self.needs_entry = needs_entry
+        self.age = age
+
+
+class Request:
+    __slots__ = ("lane", "position", "candidate", "operands", "remaining", "rank")
+
+    def __init__(self, lane, position, candidate, operands, remaining):
+        self.lane = lane
+        self.position = position
+        self.candidate = candidate
+        self.operands = operands
+        self.remaining = remaining
+        self.rank = 0
+
+    def banks(self):
+        x = self.candidate.element
+        return {x.banks[op] for op in self.operands if x.banks[op] is not None}
+
+    def completing(self):
+        return self.candidate.element.kind != INDEX and len(self.operands) == len(self.remaining)
+
+    # the whole request where its banks and write slot are still free, else
+    # the free reads of it that leave an operand for later
+    def fitting(self, ports, completed, taken_banks, taken_writes):
+        x = self.candidate.element
+        free = [op for op in self.operands if x.banks[op] is None or x.banks[op] not in taken_banks]
+        if (len(free) == len(self.operands) <= ports
+                and not (self.completing() and (completed or x.dest in taken_writes))):
+            return self
+        if x.kind != NORMAL:
+            return None
+        free = free[:min(ports, len(self.remaining) - 1)]
+        if not free:
+            return None
+        return Request(self.lane, self.position, self.candidate, tuple(free), self.remaining)
 
 
 class Dispatch:
-    def __init__(self, depth):
+    def __init__(self, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
         self.depth = depth
+        self.candidates = candidates
+        self.address_depth = address_depth
         self.rows = []
         self.head_done = False
         self.address = [[] for _ in range(LANES)]
@@ -92,160 +154,171 @@ class Dispatch:
         self.release = {}
         self.writes = {}
         self.completions = []
+        self.collected = []
+        # boundary registers between the two stages
+        self.stage_q = [[] for _ in range(LANES)]
+        self.lane_order = list(range(LANES))
+        self.lane_order_next = list(range(LANES))
+        self.granted_q = {}
 
-    # candidates of a lane in priority order, with their global key
-    def candidates(self, lane, cycle):
-        found = []
-        landed = [x for (ready, x) in self.address[lane] if ready <= cycle]
-        for position, x in enumerate(landed[:ADDRESS_REQUESTS]):
-            found.append(((0, position, lane), x))
-        taken = 0
-        for index, row in enumerate(self.rows):
-            x = row.elements[lane]
-            if x is None or not any(x.pending):
-                continue
-            if taken == WINDOW:
-                break
-            found.append(((1, index, lane), x))
-            taken += 1
-        return found
-
-    def arbitrate(self, cycle):
-        inplace_writes = {b for (b, flag) in self.writes.get(cycle + 1, []) if flag}
-        lanes = [self.candidates(lane, cycle) for lane in range(LANES)]
-
-        # static eligibility
-        allowed = []
+    # stage 1: each lane's ordered candidates for the next cycle, from the
+    # state registered at the last edge plus the two bypasses
+    def select(self, cycle, group):
+        inplace_writes = {b for (b, flag) in self.writes.get(cycle + 2, []) if flag}
+        chosen = []
         for lane in range(LANES):
-            free_entries = self.depth - self.busy[lane]
-            free_address = ADDRESS_DEPTH - len(self.address[lane])
+            sources = [e.source for e in self.address[lane]
+                       if e.source is not None and e.landing < cycle]
+            for entry in self.address[lane]:
+                if entry.landing == cycle:
+                    # built from the read crossbar output in its landing cycle
+                    entry.source = source_element(entry.index)
+                    sources.append(entry.source)
+            found = [(x, 0) for x in sources if any(x.pending)][:ADDRESS_CANDIDATES]
+            for row in self.rows:
+                x = row.elements[lane]
+                if x is not None:
+                    found.append((x, 1 + row.sequence))
+            if group is not None and group.elements[lane] is not None:
+                found.append((group.elements[lane], 1 + group.sequence))
+
+            listed = []
+            for x, age in found:
+                remaining = x.remaining()
+                if not remaining:
+                    continue
+                usable = [op for op in sorted(remaining)
+                          if not (x.inplace[op] and x.banks[op] in inplace_writes)]
+                operands = tuple(usable[:PORTS])
+                if len(operands) == 2 and x.banks[operands[0]] == x.banks[operands[1]] is not None:
+                    operands = operands[:1]
+                # an element with every read held back still takes its place
+                needs_entry = x.kind != INDEX and not x.started
+                listed.append(Candidate(x, operands, remaining, needs_entry, age))
+                if len(listed) == self.candidates:
+                    break
+            chosen.append(listed)
+
+        # lane order for the bank pickers, by the age of each lane's first candidate
+        self.lane_order_next = sorted(range(LANES), key=lambda lane: (
+            chosen[lane][0].age if chosen[lane] and chosen[lane][0].operands else 1 << 30, lane))
+        return [[c for c in listed if c.operands] for listed in chosen]
+
+    # stage 2: kills, copy limits, two rounds of per-resource picks
+    def pick(self, cycle):
+        live = []
+        for lane in range(LANES):
+            entries_free = self.depth - self.busy[lane]
+            addresses_free = self.address_depth - len(self.address[lane])
             entry_rank = 0
-            index_rank = 0
-            flags = []
-            for key, x in lanes[lane]:
+            address_rank = 0
+            requests = []
+            for position, c in enumerate(self.stage_q[lane]):
+                x = c.element
+                killed = self.granted_q.get(id(x), frozenset())
+                operands = tuple(op for op in c.operands if op not in killed)
+                if not operands:
+                    continue
+                remaining = c.remaining - killed
+                needs_entry = c.needs_entry and not killed
                 if x.kind == INDEX:
-                    flags.append(index_rank < free_address)
-                    index_rank += 1
-                elif x.started:
-                    flags.append(True)
-                else:
-                    flags.append(entry_rank < free_entries)
+                    address_rank += 1
+                    if address_rank > addresses_free:
+                        continue
+                elif needs_entry:
                     entry_rank += 1
-            allowed.append(flags)
+                    if entry_rank > entries_free:
+                        continue
+                requests.append(Request(lane, position, c, operands, remaining))
+            live.append(requests)
 
-        def usable(x, op, busy_banks):
-            b = x.banks[op]
-            if b is None:
-                return True
-            if x.inplace[op] and b in inplace_writes:
-                return False
-            return b not in busy_banks
-
-        ports = [2] * LANES
+        rank = {lane: n for n, lane in enumerate(self.lane_order)}
+        taken_banks = set()
+        taken_writes = set()
+        ports = [PORTS] * LANES
         completed = [False] * LANES
-        busy_banks = set()
-        used_writes = set()
-        granted = [[[] for _ in lanes[lane]] for lane in range(LANES)]
-
-        for _ in range(ROUNDS):
-            # each lane offers no more reads than it has ports left
-            nominated = []
-            candidate = {}
+        used = [set() for _ in range(LANES)]
+        grants = []
+        for round_number in range(2):
+            offered = []
             for lane in range(LANES):
-                budget = ports[lane]
-                for k, (key, x) in enumerate(lanes[lane]):
-                    if budget == 0:
-                        break
-                    if not allowed[lane][k]:
+                count = 0
+                for r in live[lane]:
+                    if ports[lane] == 0 or count == OFFERS or r.position in used[lane]:
                         continue
-                    remaining = [op for op in range(len(x.banks))
-                                 if x.pending[op] and op not in granted[lane][k]]
-                    if not remaining:
-                        continue
-                    free = [op for op in remaining if usable(x, op, busy_banks)]
-                    if x.kind == INDEX:
-                        offer = free[:budget]
-                    elif (not completed[lane] and len(remaining) <= budget
-                          and len(free) == len(remaining)
-                          and x.dest not in used_writes):
-                        candidate[(lane, k)] = key
-                        offer = free
+                    if round_number == 0:
+                        offer = r
                     else:
-                        offer = free[:min(budget, len(remaining) - 1)]
-                    budget -= len(offer)
-                    for op in offer:
-                        nominated.append(((key, op), lane, k, op))
+                        offer = r.fitting(ports[lane], completed[lane], taken_banks, taken_writes)
+                    if offer is not None:
+                        offer.rank = count
+                        offered.append(offer)
+                        count += 1
 
-            # write slot pick among completion candidates
-            write_won = set()
-            claimed = set()
-            for key, lane, k in sorted((key, lane, k) for (lane, k), key in candidate.items()):
-                dest = lanes[lane][k][1].dest
-                if dest not in claimed:
-                    claimed.add(dest)
-                    write_won.add((lane, k))
+            # per-resource pick: first offers before second ones, then lane order
+            order = sorted(offered, key=lambda r: (r.rank, rank[r.lane]))
+            bank_winner = {}
+            write_winner = {}
+            for r in order:
+                for b in r.banks():
+                    bank_winner.setdefault(b, r)
+                if r.completing():
+                    write_winner.setdefault(r.candidate.element.dest, r)
 
-            # bank pick by age
-            best = {}
-            won = [[[] for _ in lanes[lane]] for lane in range(LANES)]
-            for order, lane, k, op in nominated:
-                b = lanes[lane][k][1].banks[op]
-                if b is None:
-                    won[lane][k].append(op)
-                elif b not in best or order < best[b][0]:
-                    best[b] = (order, lane, k, op)
-            for order, lane, k, op in best.values():
-                won[lane][k].append(op)
-
-            # lane accept: every won read is taken, but a completion needs
-            # the write slot and is the lane's only one
-            for lane in range(LANES):
-                for k, (key, x) in enumerate(lanes[lane]):
-                    ops = sorted(won[lane][k])
-                    if not ops:
-                        continue
-                    remaining = [op for op in range(len(x.banks))
-                                 if x.pending[op] and op not in granted[lane][k]]
-                    if x.kind == INDEX or len(ops) < len(remaining):
-                        take = ops
-                    elif (lane, k) in write_won and not completed[lane]:
-                        take = ops
-                        completed[lane] = True
-                        used_writes.add(x.dest)
-                    else:
-                        take = ops[:-1]
-                    for op in take:
-                        granted[lane][k].append(op)
-                        ports[lane] -= 1
-                        if x.banks[op] is not None:
-                            busy_banks.add(x.banks[op])
-        return lanes, granted
-
-    def apply(self, cycle, lanes, granted):
-        for lane in range(LANES):
-            for k, (key, x) in enumerate(lanes[lane]):
-                ops = granted[lane][k]
-                if not ops:
+            # lane accept, first offer first: won reads are taken while ports
+            # last, and a completion needs its write slot and a free lane
+            for r in sorted(offered, key=lambda r: (r.lane, r.rank)):
+                x = r.candidate.element
+                won = [op for op in r.operands
+                       if x.banks[op] is None or bank_winner[x.banks[op]] is r]
+                won = won[:ports[r.lane]]
+                complete = x.kind != INDEX and len(won) == len(r.remaining)
+                if complete and (completed[r.lane] or write_winner.get(x.dest) is not r):
+                    won = won[:-1] if x.kind == NORMAL else []
+                elif not complete and x.kind == SOURCE:
+                    won = []
+                if not won:
                     continue
-                for op in ops:
-                    x.pending[op] = False
-                if x.kind != INDEX and not x.started:
-                    x.started = True
-                    self.busy[lane] += 1
-                if any(x.pending):
-                    continue
-                if x.kind == INDEX:
-                    self.address[lane].append((cycle + READ_LATENCY + 1, source_element(x)))
-                    continue
-                if x.kind == SOURCE:
-                    self.address[lane] = [(r, y) for (r, y) in self.address[lane] if y is not x]
-                release = self.release.setdefault(cycle + 1, [0] * LANES)
-                release[lane] += 1
-                self.writes.setdefault(cycle + WRITE_DISTANCE, []).append((x.dest, x.dest_inplace))
-                self.completions.append(cycle)
-                x.uop.unwritten -= 1
-                if x.uop.unwritten == 0:
-                    x.uop.finish = cycle + WRITE_DISTANCE
+                taken = Request(r.lane, r.position, r.candidate, tuple(won), r.remaining)
+                grants.append(taken)
+                used[r.lane].add(r.position)
+                ports[r.lane] -= len(won)
+                if taken.completing():
+                    completed[r.lane] = True
+                    taken_writes.add(x.dest)
+                taken_banks |= taken.banks()
+        return grants
+
+    def apply(self, cycle, grants):
+        granted = {}
+        for r in grants:
+            x = r.candidate.element
+            lane = r.lane
+            granted[id(x)] = frozenset(r.operands)
+            for op in r.operands:
+                assert x.pending[op]
+                x.pending[op] = False
+            if x.kind != INDEX and not x.started:
+                x.started = True
+                self.busy[lane] += 1
+                assert self.busy[lane] <= self.depth
+            if any(x.pending):
+                continue
+            if x.kind == INDEX:
+                self.address[lane].append(Address(x, cycle + READ_LATENCY))
+                assert len(self.address[lane]) <= self.address_depth
+                continue
+            if x.kind == SOURCE:
+                self.address[lane] = [e for e in self.address[lane] if e.source is not x]
+            release = self.release.setdefault(cycle + 1, [0] * LANES)
+            release[lane] += 1
+            self.writes.setdefault(cycle + WRITE_DISTANCE, []).append((x.dest, x.dest_inplace))
+            self.completions.append(cycle)
+            self.collected.append((x.uop, cycle + READ_LATENCY))
+            x.uop.unwritten -= 1
+            if x.uop.unwritten == 0:
+                x.uop.finish = cycle + WRITE_DISTANCE
+        return granted
 
     def row_done(self, row):
         return all(x is None or not any(x.pending) for x in row.elements)
@@ -277,51 +350,74 @@ def workload(name, count, rng):
     return uops
 
 
-def simulate(name, depth, seed, count):
-    rng = random.Random(seed)
-    uops = workload(name, count, rng)
-    unit = Dispatch(depth)
+def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
+    unit = Dispatch(depth, candidates, address_depth)
     in_flight = []
     groups = []
     next_uop = 0
+    sequence = 0
     cycle = 0
     while True:
         for lane, n in enumerate(unit.release.pop(cycle, [0] * LANES)):
             unit.busy[lane] -= n
 
-        # issue: one micro-op a cycle, its groups from the next cycle
+        # issue: a micro-op accepted at the end of this cycle hands its first
+        # group over two edges later, then one group a cycle
         in_flight = [u for u in in_flight if u.finish is None or u.finish >= cycle]
         if next_uop < len(uops) and len(in_flight) < SLOTS and len(groups) <= 1:
             uop = uops[next_uop]
             if not any(uop.registers & u.registers for u in in_flight):
                 in_flight.append(uop)
+                uop.accepted = cycle
                 next_uop += 1
                 for w in range(0, len(uop.elements), 8):
-                    groups.append((uop, uop.elements[w:w + 8], cycle + 1))
+                    groups.append((uop, uop.elements[w:w + 8], cycle + 2 + w // 8))
 
+        # the group handed over at the end of this cycle
         ready = len(unit.rows) < QUEUE_DEPTH or unit.head_done
-        retire = unit.head_done
-        lanes, granted = unit.arbitrate(cycle)
-        unit.apply(cycle, lanes, granted)
-
-        if retire:
-            unit.rows.pop(0)
+        group = None
         if groups and groups[0][2] <= cycle and ready:
             uop, numbers, _ = groups.pop(0)
             elements = [None] * LANES
             for lane, number in enumerate(numbers):
                 elements[lane] = queue_element(uop, number)
-            unit.rows.append(Row(elements))
+            group = Row(elements, sequence)
+            sequence += 1
+
+        grants = unit.pick(cycle)
+        chosen = unit.select(cycle, group)
+
+        # edge at the end of the cycle
+        unit.granted_q = unit.apply(cycle, grants)
+        unit.stage_q = chosen
+        unit.lane_order = unit.lane_order_next
+        if unit.head_done:
+            unit.rows.pop(0)
+        if group is not None:
+            unit.rows.append(group)
         unit.head_done = bool(unit.rows) and unit.row_done(unit.rows[0])
 
         cycle += 1
         if (next_uop == len(uops) and not groups and not unit.rows
-                and not any(unit.address)):
+                and not any(unit.address) and not any(unit.stage_q)):
             break
+    return unit
 
+
+def simulate(name, depth, seed, count, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
+    rng = random.Random(seed)
+    unit = run(workload(name, count, rng), depth, candidates, address_depth)
     done = unit.completions
     low, high = len(done) // 10, len(done) * 9 // 10
     return (high - low) / (done[high] - done[low])
+
+
+def gather_latency(depth):
+    """Edges from acceptance to the first source operand in its collector."""
+    uop = MicroOp("gather", 1, [2, 3], list(range(8)), list(range(8)))
+    unit = run([uop], depth)
+    first = min(edge for (owner, edge) in unit.collected if owner is uop)
+    return first - uop.accepted
 
 
 def main():
@@ -329,6 +425,8 @@ def main():
         description="Listed elements per cycle of the dispatch unit, in steady state.")
     parser.add_argument("--depth", type=int, choices=range(3, 9),
                         help="collector depth (default: 3 to 8)")
+    parser.add_argument("--candidates", type=int, default=CANDIDATES,
+                        help="stage-1 candidates per lane")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--uops", type=int, default=200,
                         help="micro-ops per run")
@@ -347,9 +445,12 @@ def main():
     for name, title in workloads:
         figures = []
         for depth in depths:
-            runs = [simulate(name, depth, args.seed + n, args.uops) for n in range(args.runs)]
+            runs = [simulate(name, depth, args.seed + n, args.uops, args.candidates)
+                    for n in range(args.runs)]
             figures.append(statistics.mean(runs))
         print("%-36s" % title + "".join("  %7.2f" % f for f in figures))
+    print("gather, acceptance to first operand in its collector: %d cycles"
+          % gather_latency(depths[0]))
 
 
 if __name__ == "__main__":
