@@ -47,9 +47,11 @@ set_output_delay {*}$core -max 800 [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]
 
 # ring ports
-set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports ring_in_*]
+# The ring hops from one partition's pins straight to the next one's, so each
+# end keeps 40% of the period inside and the top's wire gets the other 20%.
+set_input_delay {*}$ring -max [expr {0.6 * $ring_period}] [get_ports ring_in_*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports ring_out_*]
+set_output_delay {*}$ring -max [expr {0.6 * $ring_period}] [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # resets and scan

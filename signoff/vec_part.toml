@@ -40,16 +40,17 @@ name = "res_*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.8]
 
-# ring: 40% of the ring period, as at the top
+# ring: 40% of the ring period inside, since partitions pass the ring
+# between their own pins and the top's wire needs the rest
 [[timing.port]]
 name = "ring_in*"
 modes = ["func", "shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = "ring_out*"
 modes = ["func", "shift"]
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
 
 # resets and scan: half the period inside, the rest for the top
 [[timing.port]]
