@@ -13,7 +13,7 @@ TOP_RTL := $(call design_files,lampang_vec)
 PART_PLACED_DEF ?= $(BUILD)/vec_part/3_place.def
 PART_PLACED_NETLIST ?= $(BUILD)/vec_part/3_place.v
 
-.PHONY: all synth-part synth-top eq-part lint bench early ci signoff model FORCE
+.PHONY: all synth-part synth-top eq-part lint bench early ci ci-part ci-top ci-layout signoff model FORCE
 .DELETE_ON_ERROR:
 
 all: synth-part synth-top
@@ -72,9 +72,17 @@ early: synth-part synth-top
 # checks on the sources that CI runs at both levels
 CI_CHECKS := lock,design,bench,mutants
 
+# The three parts share no files, so they run side by side.
 ci:
+	$(MAKE) --output-sync=target -j3 ci-part ci-top ci-layout
+
+ci-part:
 	signoff run signoff/vec_part.toml --only $(CI_CHECKS)
+
+ci-top:
 	signoff run signoff/lampang_vec.toml --only $(CI_CHECKS)
+
+ci-layout:
 	$(MAKE) synth-part
 	$(MAKE) place-part
 	$(MAKE) eq-part EQ_NETLIST=$(PART_PLACED_NETLIST)
