@@ -301,7 +301,8 @@ Where requests meet
      - the ring register takes the value at once; the core copy loads it
        after the reset ends
    * - Status read during a core reset
-     - the frame is held until the core leaves reset, and then returns the
-       snapshot taken after the reset
+     - the frame is held until the core leaves reset; it returns the snapshot
+       taken after the reset, or one taken before the reset began when the
+       core had already acknowledged the request
    * - Micro-op, mask or load beat offered during a core reset
      - not accepted (ready is low)

@@ -275,6 +275,9 @@ A micro-op completes with a status.
      - overlap: a gather or scatter whose ``vd`` equals ``vs1`` or ``vs2``.
        Nothing is written.
 
+An illegal micro-op takes no mask and no beat, and status 1 wins over
+status 2.
+
 A completion is sent on ``sq_cpl_data`` with the micro-op's tag in bits 13:0
 and the status in bits 15:14. Completions may come out of order. A micro-op
 that processes no element (a listed operation whose index register has a
@@ -499,7 +502,9 @@ and sends the next after the previous one has left on ``ring_out``.
      - bytes 0 to 3 of the count of elements issued by the partition's lanes
 
 Registers 5 to 7 read 0 and ignore writes. A write to a status register is
-ignored. The 32-bit counts wrap, and a core reset clears them.
+ignored. The 32-bit counts wrap, and a core reset clears them. The top's
+count includes every completion, whatever its status. A partition's count
+includes every element that its lanes issue, gathers and scatters too.
 
 The ring registers are the master copy of the configuration. After a write,
 the node carries the value into the core domain with a four-phase handshake:
@@ -517,14 +522,15 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
 clocks. Either can be asserted alone.
 
-A core reset empties the micro-op queue, the slots, the request queues, the
-collectors, the beat buffers and the completion FIFO, clears the count array
-and the status counts, and returns the core copies of the configuration to
+A core reset empties the micro-op queue, the mask holder, the slots, the
+request queues, the collectors, the beat buffers and the completion FIFO,
+clears the count array and the status counts, and returns the core copies of the configuration to
 their reset values. Micro-ops in flight are lost without completion, and
 writes in flight may or may not reach the banks. Vector and index registers
-keep their contents otherwise. While the core is in reset, ``sq_uop_ready``,
-``sq_mask_ready`` and ``ls_ld_ready`` are low, ``sq_cpl_valid`` and
-``ls_st_valid`` are low, and no transfer is accepted. After the reset ends,
+keep their contents otherwise. From the first edge that samples ``core_rst_n`` low to the last,
+``sq_uop_ready``, ``sq_mask_ready``, ``ls_ld_ready``, ``sq_cpl_valid`` and
+``ls_st_valid`` are low, and no transfer takes place. These outputs are
+therefore gated by the reset itself. After the reset ends,
 each ring node's core side serves a request that is still high, and the ring
 side starts one more handshake, so the core copies reload once from the ring
 registers.
@@ -533,4 +539,7 @@ A ring reset returns the ring registers to their reset values and drops a
 frame on the ring. ``ring_out_valid`` is low during it. After the reset ends,
 the core copies follow the reset values through one handshake.
 
-Every port accepts a transfer in the first cycle after its reset ends.
+The micro-op and mask ports accept a transfer at the first edge that samples
+their reset high again, and the ring accepts a frame in the first ring cycle
+after the ring reset ends. The load port accepts the beats of a load
+micro-op issued after the reset, and is not ready before one is issued.
