@@ -72,9 +72,9 @@ early: synth-part synth-top
 # checks on the sources that CI runs at both levels
 CI_CHECKS := lock,design,bench,mutants
 
-# The three parts share no files, so they run side by side.
+# The three parts share no files, so they run side by side, each to its end.
 ci:
-	$(MAKE) --output-sync=target -j3 ci-part ci-top ci-layout
+	$(MAKE) -k --output-sync=target -j3 ci-part ci-top ci-layout
 
 ci-part:
 	signoff run signoff/vec_part.toml --only $(CI_CHECKS)
