@@ -2,8 +2,10 @@
   "top": "lampang_vec",
   "files": [
     "rtl/vec_pkg.sv",
+    "rtl/vec_arb_pkg.sv",
     "rtl/lampang_vec.sv",
-    "rtl/vec_arb_round.sv",
+    "rtl/vec_arb_pick.sv",
+    "rtl/vec_arb_select.sv",
     "rtl/vec_arbiter.sv",
     "rtl/vec_collector_copy.sv",
     "rtl/vec_compressor.sv",

@@ -43,8 +43,10 @@
   "bench": {
     "top": "lampang_vec_tb",
     "files": [
+      "rtl/vec_arb_pkg.sv",
       "rtl/lampang_vec.sv",
-      "rtl/vec_arb_round.sv",
+      "rtl/vec_arb_pick.sv",
+      "rtl/vec_arb_select.sv",
       "rtl/vec_arbiter.sv",
       "rtl/vec_collector_copy.sv",
       "rtl/vec_compressor.sv",

@@ -1,5 +1,6 @@
 module vec_dispatch
   import vec_pkg::*;
+  import vec_arb_pkg::*;
 (
   input  logic                                 core_clk,
   input  logic                                 core_rst_n,
@@ -56,10 +57,6 @@ module vec_dispatch
   output logic [255:0]                         ls_st_data
 );
 
-  localparam int SOURCES = 2;
-  localparam int ADDRESS_DEPTH = 4;
-  localparam int POSITIONS = (SOURCES + QUEUE_DEPTH) * LANES;
-  localparam int PER_LANE = POSITIONS / LANES;
   localparam int PORTS = 2 * LANES;
   localparam int READ_STAGES = 3;
 
@@ -79,6 +76,7 @@ module vec_dispatch
   logic [SLOTS-1:0]       slot_scalar_en;
   logic [SLOTS-1:0][31:0] slot_scalar;
   logic [SLOTS-1:0]       slot_scatter;
+  logic [SLOTS-1:0]       slot_indexed;
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
@@ -94,8 +92,10 @@ module vec_dispatch
   end
 
   always_comb
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       slot_scatter[s] = slot_class[s] == CLASS_SCATTER;
+      slot_indexed[s] = (slot_class[s] == CLASS_GATHER) | (slot_class[s] == CLASS_SCATTER);
+    end
 
   // group decode
   logic                  group_index;
@@ -132,23 +132,22 @@ module vec_dispatch
   end
 
   // request queue
-  localparam int CELLS = QUEUE_DEPTH * LANES;
-
-  logic [CELLS-1:0]                       queue_valid;
-  logic [CELLS-1:0]                       queue_index;
-  logic [CELLS-1:0]                       queue_started;
-  logic [CELLS-1:0][2:0]                  queue_pending;
-  logic [CELLS-1:0][2:0]                  queue_no_bank;
-  logic [CELLS-1:0][2:0]                  queue_inplace;
-  logic [CELLS-1:0][2:0][3:0]             queue_bank;
-  logic [CELLS-1:0][3:0]                  queue_dest;
-  logic [CELLS-1:0][6:0]                  queue_element;
-  logic [CELLS-1:0][COLLECTOR_DEPTH-1:0]  queue_entry;
-  logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  row_slot;
-  logic [QUEUE_DEPTH-1:0]                 row_inplace;
-  logic [POSITIONS-1:0][2:0]              grant;
-  logic [POSITIONS-1:0]                   complete;
-  logic [POSITIONS-1:0][COLLECTOR_DEPTH-1:0] new_entry;
+  logic [ROWS-1:0][LANES-1:0][2:0]                 queue_pending;
+  logic [ROWS-1:0][LANES-1:0]                      queue_started;
+  logic [ROWS-1:0][LANES-1:0][6:0]                 queue_element;
+  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] queue_entry;
+  logic [ROWS-1:0][SLOT_BITS-1:0]                  row_slot;
+  logic [ROWS-1:0]                                 row_index;
+  logic [ROWS-1:0][2:0]                            row_no_bank;
+  logic [ROWS-1:0][2:0]                            row_inplace;
+  logic [ROWS-1:0][2:0][4:0]                       row_registers;
+  logic [ROWS-1:0][4:0]                            row_vd;
+  logic [$clog2(ROWS+1)-1:0]                       queue_count;
+  logic                                            queue_shift;
+  logic                                            group_enter;
+  logic [ROWS-1:0][LANES-1:0][2:0]                 queue_clear;
+  logic [ROWS-1:0][LANES-1:0]                      queue_start;
+  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] queue_start_entry;
 
   vec_req_queue u_req_queue (
     .clk             (clk),
@@ -162,70 +161,62 @@ module vec_dispatch
     .group_no_bank   (group_no_bank),
     .group_inplace   (group_inplace),
     .group_registers (group_registers),
-    .group_dest_base (slot_vd[grp_slot][3:0]),
+    .group_vd        (slot_vd[grp_slot]),
     .ready           (grp_ready),
-    .valid           (queue_valid),
-    .index_read      (queue_index),
-    .started         (queue_started),
+    .enter           (group_enter),
     .pending         (queue_pending),
-    .no_bank         (queue_no_bank),
-    .inplace         (queue_inplace),
-    .bank            (queue_bank),
-    .dest            (queue_dest),
+    .started         (queue_started),
     .element         (queue_element),
     .entry           (queue_entry),
     .row_slot        (row_slot),
+    .row_index       (row_index),
+    .row_no_bank     (row_no_bank),
     .row_inplace     (row_inplace),
-    .grant           (grant[POSITIONS-1:SOURCES*LANES]),
-    .new_entry       (new_entry[POSITIONS-1:SOURCES*LANES])
+    .row_registers   (row_registers),
+    .row_vd          (row_vd),
+    .count           (queue_count),
+    .shift           (queue_shift),
+    .clear           (queue_clear),
+    .start           (queue_start),
+    .start_entry     (queue_start_entry)
   );
 
   // gather address unit
-  logic [LANES-1:0][1:0]                 allocate;
-  logic [LANES-1:0][1:0][SLOT_BITS-1:0]  allocate_slot;
-  logic [LANES-1:0][1:0][6:0]            allocate_element;
-  logic [LANES-1:0][1:0]                 land;
-  logic [LANES-1:0][1:0][6:0]            land_index;
-  logic [SOURCES*LANES-1:0]              source_valid;
-  logic [SOURCES*LANES-1:0][3:0]         source_bank;
-  logic [SOURCES*LANES-1:0][3:0]         source_dest;
-  logic [SOURCES*LANES-1:0][6:0]         source_word;
-  logic [SOURCES*LANES-1:0]              source_high;
-  logic [SOURCES*LANES-1:0][SLOT_BITS-1:0] source_slot;
-  logic [SOURCES*LANES-1:0][6:0]         source_target;
-  logic [LANES-1:0][2:0]                 free_addresses;
-  logic [SOURCES*LANES-1:0]              source_grant;
+  logic [LANES-1:0][1:0]                           allocate;
+  logic [LANES-1:0][1:0][SLOT_BITS-1:0]            allocate_slot;
+  logic [LANES-1:0][1:0][6:0]                      allocate_element;
+  logic [LANES-1:0][1:0][1:0]                      allocate_entry;
+  logic [LANES-1:0][1:0]                           land;
+  logic [LANES-1:0][1:0][1:0]                      land_entry;
+  logic [LANES-1:0][1:0][6:0]                      land_index;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             address_release;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             address_waiting;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] address_older;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] address_slot;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        address_element;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        address_index;
+  logic [LANES-1:0][2:0]                           free_addresses;
 
-  always_comb
-    for (int p = 0; p < SOURCES * LANES; p++)
-      source_grant[p] = grant[p][0];
-
-  vec_gather_unit #(
-    .DEPTH   (ADDRESS_DEPTH),
-    .REQUESTS(SOURCES)
-  ) u_gather_unit (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .slot_scatter    (slot_scatter),
-    .slot_vs1        (slot_vs1),
-    .slot_vd         (slot_vd),
-    .allocate        (allocate),
-    .allocate_slot   (allocate_slot),
-    .allocate_element(allocate_element),
-    .land            (land),
-    .land_index      (land_index),
-    .valid           (source_valid),
-    .bank            (source_bank),
-    .dest            (source_dest),
-    .word            (source_word),
-    .high            (source_high),
-    .slot            (source_slot),
-    .target          (source_target),
-    .free            (free_addresses),
-    .grant           (source_grant)
+  vec_gather_unit u_gather_unit (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .allocate         (allocate),
+    .allocate_slot    (allocate_slot),
+    .allocate_element (allocate_element),
+    .allocate_entry   (allocate_entry),
+    .land             (land),
+    .land_entry       (land_entry),
+    .land_index       (land_index),
+    .release_entry    (address_release),
+    .waiting          (address_waiting),
+    .older            (address_older),
+    .slot             (address_slot),
+    .element          (address_element),
+    .index            (address_index),
+    .free             (free_addresses)
   );
 
-  // collector copies and write slots
+  // collector copies and in-place write reservations
   logic [LANES-1:0][COLLECTOR_DEPTH-1:0] entry_take;
   logic [LANES-1:0][COLLECTOR_DEPTH-1:0] entry_release;
   logic [LANES-1:0][3:0]                 free_entries;
@@ -299,173 +290,183 @@ module vec_dispatch
     .done_slot  (done_store_slot)
   );
 
-  // arbiter view: address unit sources first, then the queue rows
-  logic [POSITIONS-1:0]           position_valid;
-  logic [POSITIONS-1:0]           position_index;
-  logic [POSITIONS-1:0]           position_started;
-  logic [POSITIONS-1:0][2:0]      position_pending;
-  logic [POSITIONS-1:0][2:0]      position_no_bank;
-  logic [POSITIONS-1:0][2:0]      position_inplace;
-  logic [POSITIONS-1:0][2:0][3:0] position_bank;
-  logic [POSITIONS-1:0][3:0]      position_dest;
-  logic [POSITIONS-1:0][COLLECTOR_DEPTH-1:0] position_entry;
-  logic [POSITIONS-1:0][SLOT_BITS-1:0] position_slot;
-  logic [POSITIONS-1:0][2:0][6:0] position_word;
-  logic [POSITIONS-1:0]           position_high;
-  logic [POSITIONS-1:0][4:0]      position_op;
-  logic [POSITIONS-1:0][6:0]      position_target;
-  logic [POSITIONS-1:0]           position_inplace_write;
+  // arbiter
+  candidate_t [LANES-1:0][CANDIDATES-1:0] candidates;
+  taken_t [LANES-1:0][CANDIDATES-1:0]     taken;
+  taken_t [LANES-1:0][CANDIDATES-1:0]     last_taken;
 
-  always_comb begin
-    for (int p = 0; p < SOURCES * LANES; p++) begin
-      position_valid[p] = source_valid[p];
-      position_index[p] = 1'b0;
-      position_started[p] = 1'b0;
-      position_pending[p] = 3'b001;
-      position_no_bank[p] = '0;
-      position_inplace[p] = '0;
-      position_bank[p] = {3{source_bank[p]}};
-      position_dest[p] = source_dest[p];
-      position_entry[p] = '0;
-      position_slot[p] = source_slot[p];
-      position_word[p] = {3{source_word[p]}};
-      position_high[p] = source_high[p];
-      position_op[p] = {1'b1, INT_MOV};
-      position_target[p] = source_target[p];
-      position_inplace_write[p] = 1'b0;
-    end
-    for (int c = 0; c < CELLS; c++) begin
-      logic [SLOT_BITS-1:0] owner;
-      logic [6:0] element;
-      owner = row_slot[c / LANES];
-      element = queue_element[c];
-      position_valid[SOURCES*LANES+c] = queue_valid[c];
-      position_index[SOURCES*LANES+c] = queue_index[c];
-      position_started[SOURCES*LANES+c] = queue_started[c];
-      position_pending[SOURCES*LANES+c] = queue_pending[c];
-      position_no_bank[SOURCES*LANES+c] = queue_no_bank[c];
-      position_inplace[SOURCES*LANES+c] = queue_inplace[c];
-      position_bank[SOURCES*LANES+c] = queue_bank[c];
-      position_dest[SOURCES*LANES+c] = queue_dest[c];
-      position_entry[SOURCES*LANES+c] = queue_entry[c];
-      position_slot[SOURCES*LANES+c] = owner;
-      position_word[SOURCES*LANES+c][0] = {queue_index[c] ? slot_vs2[owner] : slot_vs1[owner], element[5:4]};
-      position_word[SOURCES*LANES+c][1] = {slot_vs2[owner], element[5:4]};
-      position_word[SOURCES*LANES+c][2] = {slot_vs3[owner], element[5:4]};
-      position_high[SOURCES*LANES+c] = element[6];
-      position_op[SOURCES*LANES+c] = {slot_class[owner] == CLASS_INT, slot_func[owner]};
-      position_target[SOURCES*LANES+c] = element;
-      position_inplace_write[SOURCES*LANES+c] = row_inplace[c / LANES];
-    end
-  end
-
-  logic [BANKS-1:0]      read_banks;
-
-  vec_arbiter #(
-    .POSITIONS(POSITIONS)
-  ) u_arbiter (
-    .valid         (position_valid),
-    .index_read    (position_index),
-    .started       (position_started),
-    .pending       (position_pending),
-    .no_bank       (position_no_bank),
-    .inplace       (position_inplace),
-    .bank          (position_bank),
-    .dest          (position_dest),
-    .free_entries  (free_entries),
-    .free_addresses(free_addresses),
-    .store_banks   (store_banks),
-    .load_banks    (load_banks),
-    .inplace_writes(inplace_writes),
-    .grant         (grant),
-    .complete      (complete),
-    .read_banks    (read_banks)
+  vec_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pending         (queue_pending),
+    .started         (queue_started),
+    .element         (queue_element),
+    .entry           (queue_entry),
+    .row_slot        (row_slot),
+    .row_index       (row_index),
+    .row_no_bank     (row_no_bank),
+    .row_inplace     (row_inplace),
+    .row_registers   (row_registers),
+    .row_vd          (row_vd),
+    .count           (queue_count),
+    .shift           (queue_shift),
+    .group_valid     (group_enter),
+    .group_lanes     (grp_lane_valid),
+    .group_elements  (group_elements),
+    .group_slot      (grp_slot),
+    .group_index     (group_index),
+    .group_operands  (group_operands),
+    .group_no_bank   (group_no_bank),
+    .group_inplace   (group_inplace),
+    .group_registers (group_registers),
+    .group_vd        (slot_vd[grp_slot]),
+    .waiting         (address_waiting),
+    .older           (address_older),
+    .address_slot    (address_slot),
+    .address_element (address_element),
+    .address_index   (address_index),
+    .land            (land),
+    .land_entry      (land_entry),
+    .land_index      (land_index),
+    .free_addresses  (free_addresses),
+    .slot_scatter    (slot_scatter),
+    .slot_vs1        (slot_vs1),
+    .slot_vd         (slot_vd),
+    .inplace_writes  (inplace_writes),
+    .free_entries    (free_entries),
+    .store_banks     (store_banks),
+    .load_banks      (load_banks),
+    .candidates      (candidates),
+    .taken           (taken),
+    .last_taken      (last_taken)
   );
 
-  // collector entries, address entries and in-place writes of the grants
+  // collector entries of the candidates: kept from the queue, inherited
+  // from a grant of the last cycle, or new from the copy
+  logic [LANES-1:0][CANDIDATES-1:0][COLLECTOR_DEPTH-1:0] used_entry_q;
+  logic [LANES-1:0][CANDIDATES-1:0][COLLECTOR_DEPTH-1:0] used_entry;
+  logic [LANES-1:0][CANDIDATES-1:0]                      first_grant;
+  logic [LANES-1:0][CANDIDATES-1:0][1:0]                 positions;
+
   always_comb begin
-    new_entry = '0;
     entry_take = '0;
     entry_release = '0;
-    allocate = '0;
-    allocate_slot = '0;
-    allocate_element = '0;
-    inplace_reserve = '0;
     for (int l = 0; l < LANES; l++) begin
-      int starts;
-      int indexes;
-      starts = 0;
-      indexes = 0;
-      for (int j = 0; j < PER_LANE; j++) begin
-        if (|grant[j*LANES+l] && position_index[j*LANES+l]) begin
-          if (indexes < 2) begin
-            allocate[l][indexes] = 1'b1;
-            allocate_slot[l][indexes] = position_slot[j*LANES+l];
-            allocate_element[l][indexes] = position_target[j*LANES+l];
+      logic [1:0] starts;
+      starts = '0;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        logic [COLLECTOR_DEPTH-1:0] inherited;
+        logic carried;
+        inherited = '0;
+        carried = 1'b0;
+        for (int k = 0; k < CANDIDATES; k++)
+          if (candidates[l][j].same[k] && last_taken[l][k].operands != '0) begin
+            inherited = inherited | used_entry_q[l][k];
+            carried = 1'b1;
           end
-          indexes++;
-        end else if (|grant[j*LANES+l] && !position_started[j*LANES+l]) begin
-          new_entry[j*LANES+l] = (starts == 0) ? first_free[l] : second_free[l];
-          entry_take[l] = entry_take[l] | new_entry[j*LANES+l];
-          starts++;
+        for (int p = 0; p < 2; p++)
+          positions[l][j][p] = candidates[l][j].offered[p] & taken[l][j].operands[candidates[l][j].operand[p]];
+        first_grant[l][j] = candidates[l][j].needs_entry & ~carried & (taken[l][j].operands != '0);
+        if (!candidates[l][j].needs_entry)
+          used_entry[l][j] = candidates[l][j].entry;
+        else if (carried)
+          used_entry[l][j] = inherited;
+        else
+          used_entry[l][j] = (starts == 2'd0) ? first_free[l] : second_free[l];
+        if (first_grant[l][j]) begin
+          entry_take[l] = entry_take[l] | used_entry[l][j];
+          starts = starts + 2'd1;
         end
-        if (complete[j*LANES+l]) begin
-          entry_release[l] = entry_release[l]
-                           | (position_started[j*LANES+l] ? position_entry[j*LANES+l] : new_entry[j*LANES+l]);
-          if (position_inplace_write[j*LANES+l])
-            inplace_reserve[position_dest[j*LANES+l]] = 1'b1;
-        end
+        if (taken[l][j].complete)
+          entry_release[l] = entry_release[l] | used_entry[l][j];
       end
     end
   end
 
-  // operand ports: the lower granted operand of a lane on its port 0
-  typedef struct packed {
-    logic                       collect;
-    logic                       land;
-    logic                       scalar;
-    logic [3:0]                 bank;
-    logic [SLOT_BITS-1:0]       slot;
-    logic [COLLECTOR_DEPTH-1:0] entry;
-    logic [2:0]                 operand;
-    logic                       last;
-    logic [4:0]                 op;
-    logic [6:0]                 target;
-    logic [6:0]                 word;
-    logic                       high;
-  } port_t;
+  always_ff @(posedge clk)
+    used_entry_q <= used_entry;
 
-  port_t [PORTS-1:0] port_grant;
+  // queue, address unit and write reservations follow the grants
+  always_comb begin
+    queue_clear = '0;
+    queue_start = '0;
+    queue_start_entry = '0;
+    address_release = '0;
+    inplace_reserve = '0;
+    for (int l = 0; l < LANES; l++)
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (candidates[l][j].source) begin
+          if (taken[l][j].complete)
+            address_release[l][candidates[l][j].pointer[1:0]] = 1'b1;
+        end else begin
+          queue_clear[candidates[l][j].pointer][l] = queue_clear[candidates[l][j].pointer][l] | taken[l][j].operands;
+          if (first_grant[l][j]) begin
+            queue_start[candidates[l][j].pointer][l] = 1'b1;
+            queue_start_entry[candidates[l][j].pointer][l] = used_entry[l][j];
+          end
+          if (taken[l][j].complete && row_inplace[candidates[l][j].pointer] != '0)
+            inplace_reserve[candidates[l][j].dest] = 1'b1;
+        end
+      end
+  end
+
+  // operand ports: the lane's first taken read on port 0, the next on port 1
+  port_t [PORTS-1:0]            port_grant;
+  logic [PORTS-1:0][6:0]        port_word;
+  logic [PORTS-1:0]             port_high;
 
   always_comb begin
-    port_t g;
-    int found;
     for (int l = 0; l < LANES; l++) begin
-      port_grant[2*l] = '0;
-      port_grant[2*l+1] = '0;
-      found = 0;
-      for (int j = 0; j < PER_LANE; j++)
-        for (int k = 0; k < 3; k++) begin
-          g = '0;
-          if (grant[j*LANES+l][k] && found < 2) begin
-            g.collect = ~position_index[j*LANES+l];
-            g.land = position_index[j*LANES+l];
-            g.scalar = position_no_bank[j*LANES+l][k];
-            g.bank = position_bank[j*LANES+l][k];
-            g.slot = position_slot[j*LANES+l];
-            g.entry = position_started[j*LANES+l] ? position_entry[j*LANES+l] : new_entry[j*LANES+l];
-            g.operand = 3'(1 << k);
-            g.last = complete[j*LANES+l];
-            g.op = position_op[j*LANES+l];
-            g.target = position_target[j*LANES+l];
-            g.word = position_word[j*LANES+l][k];
-            g.high = position_high[j*LANES+l];
-            port_grant[2*l+found] = g;
-            found++;
-          end
-        end
+      logic [2*CANDIDATES-1:0] granted;
+      logic [1:0][2*CANDIDATES-1:0] pick;
+      for (int j = 0; j < CANDIDATES; j++)
+        for (int p = 0; p < 2; p++)
+          granted[2*j+p] = positions[l][j][p];
+      for (int i = 0; i < 2 * CANDIDATES; i++) begin
+        logic [1:0] earlier;
+        earlier = '0;
+        for (int h = 0; h < i; h++)
+          earlier = (earlier == 2'd2) ? earlier : earlier + 2'(granted[h]);
+        pick[0][i] = granted[i] & (earlier == 2'd0);
+        pick[1][i] = granted[i] & (earlier == 2'd1);
+      end
+      for (int q = 0; q < 2; q++) begin
+        port_t g;
+        logic [6:0] word;
+        logic high;
+        g = '0;
+        word = '0;
+        high = 1'b0;
+        for (int j = 0; j < CANDIDATES; j++)
+          for (int p = 0; p < 2; p++)
+            if (pick[q][2*j+p]) begin
+              g.collect = g.collect | ~candidates[l][j].index;
+              g.land = g.land | candidates[l][j].index;
+              g.scalar = g.scalar | candidates[l][j].no_bank[p];
+              g.bank = g.bank | candidates[l][j].bank[p];
+              g.slot = g.slot | candidates[l][j].slot;
+              g.entry = g.entry | used_entry[l][j];
+              g.operand = g.operand | 3'(1 << candidates[l][j].operand[p]);
+              g.last = g.last | taken[l][j].complete;
+              g.target = g.target | candidates[l][j].target;
+              word = word | {candidates[l][j].vreg[p], candidates[l][j].word_low};
+              high = high | candidates[l][j].high;
+            end
+        port_grant[2*l+q] = g;
+        port_word[2*l+q] = word;
+        port_high[2*l+q] = high;
+      end
     end
   end
+
+  // index reads take address entries in port order
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      for (int q = 0; q < 2; q++) begin
+        allocate[l][q] = port_grant[2*l+q].land;
+        allocate_slot[l][q] = port_grant[2*l+q].slot;
+        allocate_element[l][q] = port_grant[2*l+q].target;
+      end
 
   // bank read pins, driven from registers in the cycle after the grant
   logic [BANKS-1:0]      rd_en_q;
@@ -473,24 +474,24 @@ module vec_dispatch
   logic [BANKS-1:0]      rd_hi_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      rd_en_q <= '0;
-    else
-      rd_en_q <= read_banks;
-  end
-
-  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
+      logic enable;
       logic [6:0] word;
       logic high;
+      enable = store_banks[b];
       word = store_banks[b] ? store_word : 7'd0;
       high = store_banks[b] & store_high;
       for (int p = 0; p < PORTS; p++)
         if ((port_grant[p].collect | port_grant[p].land) && !port_grant[p].scalar
             && port_grant[p].bank == 4'(b)) begin
-          word = word | port_grant[p].word;
-          high = high | port_grant[p].high;
+          enable = 1'b1;
+          word = word | port_word[p];
+          high = high | port_high[p];
         end
+      if (!rst_n)
+        rd_en_q[b] <= 1'b0;
+      else
+        rd_en_q[b] <= enable;
       rd_addr_q[b] <= word;
       rd_hi_q[b] <= high;
     end
@@ -507,32 +508,41 @@ module vec_dispatch
   port_t [READ_STAGES-1:0][PORTS-1:0] stage_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_t g;
+      g = port_grant[p];
+      if (g.land)
+        g.address = allocate_entry[p/2][p%2];
+      stage_q[0][p] <= g;
+    end
+    for (int s = 1; s < READ_STAGES; s++)
+      stage_q[s] <= stage_q[s-1];
+    if (!rst_n)
       for (int s = 0; s < READ_STAGES; s++)
         for (int p = 0; p < PORTS; p++) begin
           stage_q[s][p].collect <= 1'b0;
           stage_q[s][p].land <= 1'b0;
         end
-    end else begin
-      stage_q[0] <= port_grant;
-      for (int s = 1; s < READ_STAGES; s++)
-        stage_q[s] <= stage_q[s-1];
-    end
   end
 
-  // read crossbar
-  logic [PORTS-1:0][BANKS-1:0] select_bank;
-  logic [PORTS-1:0][SLOTS-1:0] select_scalar;
-  logic [PORTS-1:0][31:0]      port_data;
-
-  port_t [PORTS-1:0] arriving;
+  // read crossbar, with the selects decoded into the last control stage
+  port_t [PORTS-1:0]            arriving;
+  logic [PORTS-1:0][BANKS-1:0]  select_bank;
+  logic [PORTS-1:0][SLOTS-1:0]  select_scalar;
+  logic [PORTS-1:0][31:0]       port_data;
 
   assign arriving = stage_q[READ_STAGES-1];
 
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++) begin
-      select_bank[p] = ((arriving[p].collect | arriving[p].land) & ~arriving[p].scalar) ? (BANKS'(1) << arriving[p].bank) : '0;
-      select_scalar[p] = (arriving[p].collect & arriving[p].scalar) ? (SLOTS'(1) << arriving[p].slot) : '0;
+      if ((stage_q[READ_STAGES-2][p].collect | stage_q[READ_STAGES-2][p].land) && !stage_q[READ_STAGES-2][p].scalar)
+        select_bank[p] <= BANKS'(1) << stage_q[READ_STAGES-2][p].bank;
+      else
+        select_bank[p] <= '0;
+      if (stage_q[READ_STAGES-2][p].collect && stage_q[READ_STAGES-2][p].scalar)
+        select_scalar[p] <= SLOTS'(1) << stage_q[READ_STAGES-2][p].slot;
+      else
+        select_scalar[p] <= '0;
     end
 
   vec_read_xbar u_read_xbar (
@@ -545,17 +555,20 @@ module vec_dispatch
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic [SLOT_BITS-1:0] owner;
+      owner = arriving[p].slot;
       opnd_valid[p] = arriving[p].collect;
       opnd_entry[COLLECTOR_DEPTH*p +: COLLECTOR_DEPTH] = arriving[p].entry;
       opnd_slot[3*p +: 3] = arriving[p].operand;
       opnd_last[p] = arriving[p].last;
-      opnd_op[5*p +: 5] = arriving[p].op;
-      opnd_tag[TAG_BITS*p +: TAG_BITS] = {arriving[p].slot, arriving[p].target};
+      opnd_op[5*p +: 5] = slot_indexed[owner] ? {1'b1, INT_MOV} : {slot_class[owner] == CLASS_INT, slot_func[owner]};
+      opnd_tag[TAG_BITS*p +: TAG_BITS] = {owner, arriving[p].target};
       opnd_data[32*p +: 32] = port_data[p];
     end
     for (int l = 0; l < LANES; l++)
       for (int q = 0; q < 2; q++) begin
         land[l][q] = arriving[2*l+q].land;
+        land_entry[l][q] = arriving[2*l+q].address;
         land_index[l][q] = port_data[2*l+q][6:0];
       end
   end

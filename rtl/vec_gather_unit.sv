@@ -1,154 +1,123 @@
 module vec_gather_unit
   import vec_pkg::*;
-#(
-  parameter int DEPTH = 4,
-  parameter int REQUESTS = 2
-) (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
+  import vec_arb_pkg::*;
+(
+  input  logic                                            clk,
+  input  logic                                            rst_n,
 
-  // operand registers of each in-flight slot
-  input  logic [SLOTS-1:0]                       slot_scatter,
-  input  logic [SLOTS-1:0][4:0]                  slot_vs1,
-  input  logic [SLOTS-1:0][4:0]                  slot_vd,
+  // index reads granted this cycle, one for each operand port
+  input  logic [LANES-1:0][1:0]                           allocate,
+  input  logic [LANES-1:0][1:0][SLOT_BITS-1:0]            allocate_slot,
+  input  logic [LANES-1:0][1:0][6:0]                      allocate_element,
+  output logic [LANES-1:0][1:0][1:0]                      allocate_entry,
 
-  // index reads granted this cycle, in age order
-  input  logic [LANES-1:0][1:0]                  allocate,
-  input  logic [LANES-1:0][1:0][SLOT_BITS-1:0]   allocate_slot,
-  input  logic [LANES-1:0][1:0][6:0]             allocate_element,
+  // index elements out of the read crossbar, on the entry each read took
+  input  logic [LANES-1:0][1:0]                           land,
+  input  logic [LANES-1:0][1:0][1:0]                      land_entry,
+  input  logic [LANES-1:0][1:0][6:0]                      land_index,
 
-  // index elements out of the read crossbar, in port order
-  input  logic [LANES-1:0][1:0]                  land,
-  input  logic [LANES-1:0][1:0][6:0]             land_index,
+  // source grants of this cycle free their entries
+  input  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             release_entry,
 
-  // second requests, oldest first: position j of lane l at j*LANES+l
-  output logic [REQUESTS*LANES-1:0]              valid,
-  output logic [REQUESTS*LANES-1:0][3:0]         bank,
-  output logic [REQUESTS*LANES-1:0][3:0]         dest,
-  output logic [REQUESTS*LANES-1:0][6:0]         word,
-  output logic [REQUESTS*LANES-1:0]              high,
-  output logic [REQUESTS*LANES-1:0][SLOT_BITS-1:0] slot,
-  output logic [REQUESTS*LANES-1:0][6:0]         target,
-  output logic [LANES-1:0][2:0]                  free,
-
-  input  logic [REQUESTS*LANES-1:0]              grant
+  output logic [LANES-1:0][ADDRESS_DEPTH-1:0]             waiting,
+  output logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older,
+  output logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] slot,
+  output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        element,
+  output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        index,
+  output logic [LANES-1:0][2:0]                           free
 );
 
-  typedef struct packed {
-    logic                 landed;
-    logic [SLOT_BITS-1:0] slot;
-    logic [6:0]           element;
-    logic [3:0]           bank;
-    logic [3:0]           dest;
-    logic [6:0]           word;
-    logic                 high;
-    logic [6:0]           target;
-  } address_t;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0]                    used_q;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0]                    landed_q;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older_q;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0]     slot_q;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]               element_q;
+  logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]               index_q;
 
-  logic [LANES-1:0][DEPTH-1:0] used_q;
-  address_t [LANES-1:0][DEPTH-1:0] entry_q;
+  assign older = older_q;
+  assign slot = slot_q;
+  assign element = element_q;
+  assign index = index_q;
 
-  always_comb begin
+  always_comb
     for (int l = 0; l < LANES; l++) begin
-      free[l] = 3'(DEPTH);
-      for (int i = 0; i < DEPTH; i++)
-        free[l] = free[l] - 3'(used_q[l][i]);
-      for (int j = 0; j < REQUESTS; j++) begin
-        valid[j*LANES+l] = used_q[l][j] & entry_q[l][j].landed;
-        bank[j*LANES+l] = entry_q[l][j].bank;
-        dest[j*LANES+l] = entry_q[l][j].dest;
-        word[j*LANES+l] = entry_q[l][j].word;
-        high[j*LANES+l] = entry_q[l][j].high;
-        slot[j*LANES+l] = entry_q[l][j].slot;
-        target[j*LANES+l] = entry_q[l][j].target;
+      waiting[l] = used_q[l] & landed_q[l];
+      free[l] = 3'(ADDRESS_DEPTH);
+      for (int a = 0; a < ADDRESS_DEPTH; a++)
+        free[l] = free[l] - 3'(used_q[l][a]);
+    end
+
+  // lowest two free entries for the reads granted now
+  logic [LANES-1:0][1:0][ADDRESS_DEPTH-1:0] taking;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      logic [ADDRESS_DEPTH-1:0] first;
+      logic [ADDRESS_DEPTH-1:0] second;
+      logic seen_one;
+      logic seen_two;
+      first = '0;
+      second = '0;
+      seen_one = 1'b0;
+      seen_two = 1'b0;
+      for (int a = 0; a < ADDRESS_DEPTH; a++)
+        if (!used_q[l][a]) begin
+          first[a] = ~seen_one;
+          second[a] = seen_one & ~seen_two;
+          seen_two = seen_two | seen_one;
+          seen_one = 1'b1;
+        end
+      taking[l][0] = allocate[l][0] ? first : '0;
+      taking[l][1] = allocate[l][1] ? (allocate[l][0] ? second : first) : '0;
+      for (int q = 0; q < 2; q++) begin
+        allocate_entry[l][q] = '0;
+        for (int a = 0; a < ADDRESS_DEPTH; a++)
+          if (taking[l][q][a])
+            allocate_entry[l][q] = 2'(a);
       end
     end
-  end
-
-  // landing fills the oldest entries still waiting, so the landed ones stay
-  // a prefix in age order
-  logic [LANES-1:0][DEPTH-1:0] used_next;
-  address_t [LANES-1:0][DEPTH-1:0] entry_next;
-
-  always_comb begin
-    address_t [DEPTH-1:0] landed;
-    address_t [DEPTH-1:0] kept;
-    logic [DEPTH-1:0] kept_used;
-    logic [6:0] index;
-    logic [SLOT_BITS-1:0] owner;
-    logic [6:0] element;
-    logic gone;
-    int waiting;
-    int taken;
-    int count;
-
-    used_next = '0;
-    entry_next = entry_q;
-    for (int l = 0; l < LANES; l++) begin
-      landed = entry_q[l];
-      waiting = 0;
-      for (int i = 0; i < DEPTH; i++)
-        if (used_q[l][i] && entry_q[l][i].landed)
-          waiting = i + 1;
-      taken = 0;
-      for (int port = 0; port < 2; port++) begin
-        index = land_index[l][port];
-        owner = entry_q[l][(waiting + taken) % DEPTH].slot;
-        element = entry_q[l][(waiting + taken) % DEPTH].element;
-        if (land[l][port] && waiting + taken < DEPTH) begin
-          landed[waiting + taken].landed = 1'b1;
-          if (slot_scatter[owner]) begin
-            landed[waiting + taken].bank = element[3:0] + slot_vs1[owner][3:0];
-            landed[waiting + taken].word = {slot_vs1[owner], element[5:4]};
-            landed[waiting + taken].high = element[6];
-            landed[waiting + taken].dest = index[3:0] + slot_vd[owner][3:0];
-            landed[waiting + taken].target = index;
-          end else begin
-            landed[waiting + taken].bank = index[3:0] + slot_vs1[owner][3:0];
-            landed[waiting + taken].word = {slot_vs1[owner], index[5:4]};
-            landed[waiting + taken].high = index[6];
-            landed[waiting + taken].dest = element[3:0] + slot_vd[owner][3:0];
-            landed[waiting + taken].target = element;
-          end
-          taken++;
-        end
-      end
-
-      // granted sources leave, younger entries move up
-      kept = '0;
-      kept_used = '0;
-      count = 0;
-      for (int i = 0; i < DEPTH; i++) begin
-        gone = (i < REQUESTS) ? grant[(i % REQUESTS)*LANES+l] : 1'b0;
-        if (used_q[l][i] && !gone) begin
-          kept[count] = landed[i];
-          kept_used[count] = 1'b1;
-          count++;
-        end
-      end
-
-      for (int port = 0; port < 2; port++) begin
-        if (allocate[l][port] && count < DEPTH) begin
-          kept[count] = '0;
-          kept[count].slot = allocate_slot[l][port];
-          kept[count].element = allocate_element[l][port];
-          kept_used[count] = 1'b1;
-          count++;
-        end
-      end
-      used_next[l] = kept_used;
-      entry_next[l] = kept;
-    end
-  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       used_q <= '0;
-    else
-      used_q <= used_next;
+      landed_q <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++)
+        for (int a = 0; a < ADDRESS_DEPTH; a++) begin
+          logic landing;
+          landing = 1'b0;
+          for (int q = 0; q < 2; q++)
+            landing = landing | (land[l][q] & (land_entry[l][q] == 2'(a)));
+          if (taking[l][0][a] || taking[l][1][a]) begin
+            used_q[l][a] <= 1'b1;
+            landed_q[l][a] <= 1'b0;
+          end else begin
+            used_q[l][a] <= used_q[l][a] & ~release_entry[l][a];
+            landed_q[l][a] <= landed_q[l][a] | landing;
+          end
+        end
+    end
   end
 
-  always_ff @(posedge clk)
-    entry_q <= entry_next;
+  // an entry taken now is younger than every entry in use, and the second
+  // port's younger than the first's
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < ADDRESS_DEPTH; a++) begin
+        for (int b = 0; b < ADDRESS_DEPTH; b++)
+          if (taking[l][0][b] || taking[l][1][b])
+            older_q[l][a][b] <= 1'b0;
+        for (int q = 0; q < 2; q++)
+          if (taking[l][q][a]) begin
+            slot_q[l][a] <= allocate_slot[l][q];
+            element_q[l][a] <= allocate_element[l][q];
+            for (int b = 0; b < ADDRESS_DEPTH; b++)
+              older_q[l][a][b] <= used_q[l][b] | (q == 1 && taking[l][0][b]);
+          end
+        for (int q = 0; q < 2; q++)
+          if (land[l][q] && land_entry[l][q] == 2'(a))
+            index_q[l][a] <= land_index[l][q];
+      end
+  end
 
 endmodule

@@ -25,9 +25,11 @@ module vec_load_beats
   output logic [SLOT_BITS-1:0]       done_slot
 );
 
-  // the port is made ready for a reserved beat eight cycles after the
-  // reservation, so the beat buffer is one register
-  localparam int LEAD = 7;
+  // A reservation is made a cycle after it is decided, so that the port's
+  // valid never reaches the arbiter. The port is made ready for a reserved
+  // beat eight cycles after the reservation, so the beat buffer is one
+  // register.
+  localparam int LEAD = 8;
 
   typedef struct packed {
     logic                 valid;
@@ -55,11 +57,15 @@ module vec_load_beats
   logic                            done_valid_q;
   logic [SLOT_BITS-1:0]            done_slot_q;
 
+  logic             ready_q;
+  logic [BANKS-1:0] reserve_next;
   logic reserving;
   logic transfer;
   logic missed;
   beat_t reservation;
 
+  // no beat is taken while the core is in reset
+  assign ls_ld_ready = ready_q & rst_n;
   assign transfer = ls_ld_ready & ls_ld_valid;
   assign missed = ls_ld_ready & ~ls_ld_valid;
   assign reserving = (reserve_q != tail_q) & ~missed;
@@ -69,14 +75,25 @@ module vec_load_beats
     reservation.slot = fifo_slot_q[reserve_q[SLOT_BITS-1:0]];
     reservation.vd = fifo_vd_q[reserve_q[SLOT_BITS-1:0]];
     reservation.beat = reserve_beat_q;
-    reserve_banks = '0;
+    reserve_next = '0;
     for (int i = 0; i < 8; i++) begin
       logic [3:0] target;
       target = {reserve_beat_q[0], 3'(i)} + reservation.vd[3:0];
       if (reserving)
-        reserve_banks[target] = 1'b1;
+        reserve_next[target] = 1'b1;
     end
   end
+
+  logic [BANKS-1:0] reserved_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserved_q <= '0;
+    else
+      reserved_q <= reserve_next;
+  end
+
+  assign reserve_banks = reserved_q;
 
   // expected beat after this edge
   logic [SLOT_BITS:0] head_next;
@@ -107,7 +124,7 @@ module vec_load_beats
       reserve_beat_q <= '0;
       expected_q <= '0;
       lead_q <= '0;
-      ls_ld_ready <= 1'b0;
+      ready_q <= 1'b0;
       write_valid_q <= 1'b0;
       done_valid_q <= 1'b0;
     end else begin
@@ -127,7 +144,7 @@ module vec_load_beats
       head_q <= head_next;
       expected_q <= expected_next;
       lead_q <= {lead_q[LEAD-2:0], reservation};
-      ls_ld_ready <= offer_next;
+      ready_q <= offer_next;
       write_valid_q <= transfer;
       done_valid_q <= write_valid_q;
     end

@@ -136,7 +136,7 @@ module vec_store_beats
     done_slot_q <= held_slot_q[0];
   end
 
-  assign ls_st_valid = held_q[0];
+  assign ls_st_valid = held_q[0] & rst_n;
   assign ls_st_data = held_data_q[0];
   assign done_valid = done_valid_q;
   assign done_slot = done_slot_q;

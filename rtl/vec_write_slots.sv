@@ -7,13 +7,14 @@ module vec_write_slots
   // banks written by in-place micro-ops, reserved this cycle
   input  logic [BANKS-1:0] reserve,
 
-  // banks whose in-place write lands on the edge a read granted now is sampled
+  // banks whose in-place write lands on the edge that samples a read
+  // selected now and granted in the next cycle
   output logic [BANKS-1:0] inplace_writes
 );
 
   // a write reserved at cycle t lands at E(t+10), on the edge that samples a
-  // read granted at t+9
-  localparam int STAGES = WRITE_DISTANCE - 1;
+  // read selected at t+8
+  localparam int STAGES = WRITE_DISTANCE - 2;
 
   logic [STAGES-1:0][BANKS-1:0] stage_q;
 
