@@ -1,202 +1,514 @@
 module vec_arbiter_tb;
   import vec_pkg::*;
+  import vec_arb_pkg::*;
 
-  localparam int POSITIONS = 80;
-  localparam int PER_LANE = POSITIONS / LANES;
-  localparam int ADDRESS_DEPTH = 4;
   localparam int CYCLES = 20000;
+  localparam int DRAIN = 2000;
+  localparam int PORTS = 2 * LANES;
 
-  logic [POSITIONS-1:0]           valid;
-  logic [POSITIONS-1:0]           index_read;
-  logic [POSITIONS-1:0]           started;
-  logic [POSITIONS-1:0][2:0]      pending;
-  logic [POSITIONS-1:0][2:0]      no_bank;
-  logic [POSITIONS-1:0][2:0]      inplace;
-  logic [POSITIONS-1:0][2:0][3:0] bank;
-  logic [POSITIONS-1:0][3:0]      dest;
-  logic [LANES-1:0][3:0]          free_entries;
-  logic [LANES-1:0][2:0]          free_addresses;
-  logic [BANKS-1:0]               store_banks;
-  logic [BANKS-1:0]               load_banks;
-  logic [BANKS-1:0]               inplace_writes;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
 
-  logic [POSITIONS-1:0][2:0]      grant;
-  logic [POSITIONS-1:0]           complete;
-  logic [BANKS-1:0]               read_banks;
+  always #5 clk = ~clk;
 
-  vec_arbiter #(
-    .POSITIONS(POSITIONS)
-  ) u_arbiter (
-    .valid         (valid),
-    .index_read    (index_read),
-    .started       (started),
-    .pending       (pending),
-    .no_bank       (no_bank),
-    .inplace       (inplace),
-    .bank          (bank),
-    .dest          (dest),
-    .free_entries  (free_entries),
-    .free_addresses(free_addresses),
-    .store_banks   (store_banks),
-    .load_banks    (load_banks),
-    .inplace_writes(inplace_writes),
-    .grant         (grant),
-    .complete      (complete),
-    .read_banks    (read_banks)
+  // issue side
+  logic                          op_valid;
+  logic [SLOT_BITS-1:0]          op_slot;
+  logic [2:0]                    op_class;
+  logic [3:0]                    op_func;
+  logic [4:0]                    op_vd;
+  logic [4:0]                    op_vs1;
+  logic [4:0]                    op_vs2;
+  logic [4:0]                    op_vs3;
+  logic                          op_scalar_en;
+  logic [31:0]                   op_scalar;
+  logic                          grp_valid;
+  logic                          grp_ready;
+  logic [SLOT_BITS-1:0]          grp_slot;
+  logic [LANES-1:0]              grp_lane_valid;
+  logic [7*LANES-1:0]            grp_elem;
+  logic [LANES-1:0]              done_lane_valid;
+  logic [SLOT_BITS*LANES-1:0]    done_lane_slot;
+  logic                          done_load_valid;
+  logic [SLOT_BITS-1:0]          done_load_slot;
+  logic                          done_store_valid;
+  logic [SLOT_BITS-1:0]          done_store_slot;
+
+  // partition pins
+  logic [BANKS-1:0]                   bank_rd_en;
+  logic [BANK_ADDR_BITS*BANKS-1:0]    bank_rd_addr;
+  logic [BANKS-1:0]                   bank_rd_hi;
+  logic [32*BANKS-1:0]                bank_rd_data;
+  logic [BANKS-1:0]                   bank_wr_en;
+  logic [BANK_ADDR_BITS*BANKS-1:0]    bank_wr_addr;
+  logic [BANKS-1:0]                   bank_wr_hi;
+  logic [32*BANKS-1:0]                bank_wr_data;
+  logic [PORTS-1:0]                   opnd_valid;
+  logic [PORTS*COLLECTOR_DEPTH-1:0]   opnd_entry;
+  logic [3*PORTS-1:0]                 opnd_slot;
+  logic [PORTS-1:0]                   opnd_last;
+  logic [5*PORTS-1:0]                 opnd_op;
+  logic [TAG_BITS*PORTS-1:0]          opnd_tag;
+  logic [32*PORTS-1:0]                opnd_data;
+  logic [LANES-1:0]                   res_valid;
+  logic [TAG_BITS*LANES-1:0]          res_tag;
+  logic [32*LANES-1:0]                res_data;
+
+  logic                          ls_ld_valid;
+  logic                          ls_ld_ready;
+  logic [255:0]                  ls_ld_data;
+  logic                          ls_st_valid;
+  logic                          ls_st_ready;
+  logic [255:0]                  ls_st_data;
+
+  vec_dispatch u_dut (
+    .core_clk         (clk),
+    .core_rst_n       (rst_n),
+    .op_valid         (op_valid),
+    .op_slot          (op_slot),
+    .op_class         (op_class),
+    .op_func          (op_func),
+    .op_vd            (op_vd),
+    .op_vs1           (op_vs1),
+    .op_vs2           (op_vs2),
+    .op_vs3           (op_vs3),
+    .op_scalar_en     (op_scalar_en),
+    .op_scalar        (op_scalar),
+    .grp_valid        (grp_valid),
+    .grp_ready        (grp_ready),
+    .grp_slot         (grp_slot),
+    .grp_lane_valid   (grp_lane_valid),
+    .grp_elem         (grp_elem),
+    .done_lane_valid  (done_lane_valid),
+    .done_lane_slot   (done_lane_slot),
+    .done_load_valid  (done_load_valid),
+    .done_load_slot   (done_load_slot),
+    .done_store_valid (done_store_valid),
+    .done_store_slot  (done_store_slot),
+    .bank_rd_en       (bank_rd_en),
+    .bank_rd_addr     (bank_rd_addr),
+    .bank_rd_hi       (bank_rd_hi),
+    .bank_rd_data     (bank_rd_data),
+    .bank_wr_en       (bank_wr_en),
+    .bank_wr_addr     (bank_wr_addr),
+    .bank_wr_hi       (bank_wr_hi),
+    .bank_wr_data     (bank_wr_data),
+    .opnd_valid       (opnd_valid),
+    .opnd_entry       (opnd_entry),
+    .opnd_slot        (opnd_slot),
+    .opnd_last        (opnd_last),
+    .opnd_op          (opnd_op),
+    .opnd_tag         (opnd_tag),
+    .opnd_data        (opnd_data),
+    .res_valid        (res_valid),
+    .res_tag          (res_tag),
+    .res_data         (res_data),
+    .ls_ld_valid      (ls_ld_valid),
+    .ls_ld_ready      (ls_ld_ready),
+    .ls_ld_data       (ls_ld_data),
+    .ls_st_valid      (ls_st_valid),
+    .ls_st_ready      (ls_st_ready),
+    .ls_st_data       (ls_st_data)
   );
 
-  // random requests shaped like the request queue's: a lane window of at
-  // most four elements, two address unit sources, dense or sparse traffic
-  task automatic randomize_requests(input int density);
+  // the banks answer with random words, so gather indices are random too
+  always_ff @(posedge clk)
+    for (int b = 0; b < BANKS; b++)
+      bank_rd_data[32*b +: 32] <= $urandom;
+
+  // a lane issues the entry a cycle after its completing operand and has
+  // its result four cycles later
+  logic [4:0][LANES-1:0]               lane_valid_q;
+  logic [4:0][LANES-1:0][TAG_BITS-1:0] lane_tag_q;
+
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      int window;
-      window = 0;
-      free_entries[l] = 4'($urandom_range(0, COLLECTOR_DEPTH));
-      free_addresses[l] = 3'($urandom_range(0, ADDRESS_DEPTH));
-      for (int j = 0; j < PER_LANE; j++) begin
-        int p;
-        int operands;
-        p = j * LANES + l;
-        valid[p] = 1'b0;
-        index_read[p] = 1'b0;
-        started[p] = 1'b0;
-        pending[p] = '0;
-        no_bank[p] = '0;
-        inplace[p] = '0;
-        dest[p] = 4'($urandom_range(0, BANKS - 1));
-        for (int k = 0; k < 3; k++)
-          bank[p][k] = 4'($urandom_range(0, BANKS - 1));
-        if (j < 2) begin
-          // address unit source: one operand, never started
-          valid[p] = ($urandom_range(0, 99) < density / 2);
-          pending[p] = 3'b001;
-        end else if (window < WINDOW && $urandom_range(0, 99) < density) begin
-          window++;
-          valid[p] = 1'b1;
-          if ($urandom_range(0, 4) == 0) begin
-            index_read[p] = 1'b1;
-            pending[p] = 3'b001;
-          end else begin
-            operands = $urandom_range(1, 3);
-            pending[p] = 3'((1 << operands) - 1);
-            if ($urandom_range(0, 2) == 0 && operands > 1) begin
-              started[p] = 1'b1;
-              pending[p][$urandom_range(0, operands - 1)] = 1'b0;
-            end
-            if (operands > 1 && $urandom_range(0, 7) == 0)
-              no_bank[p][1] = 1'b1;
-            if ($urandom_range(0, 5) == 0)
-              inplace[p][$urandom_range(0, 2)] = 1'b1;
-          end
+      lane_valid_q[0][l] <= 1'b0;
+      lane_tag_q[0][l] <= '0;
+      for (int q = 0; q < 2; q++)
+        if (opnd_valid[2*l+q] && opnd_last[2*l+q]) begin
+          lane_valid_q[0][l] <= 1'b1;
+          lane_tag_q[0][l] <= opnd_tag[TAG_BITS*(2*l+q) +: TAG_BITS];
         end
-      end
     end
-    store_banks = ($urandom_range(0, 9) == 0) ? (BANKS'(16'h00ff) << $urandom_range(0, 8)) : '0;
-    load_banks = ($urandom_range(0, 9) == 0) ? (BANKS'(16'h00ff) << $urandom_range(0, 8)) : '0;
-    inplace_writes = BANKS'($urandom & $urandom);
+    for (int s = 1; s < 5; s++) begin
+      lane_valid_q[s] <= lane_valid_q[s-1];
+      lane_tag_q[s] <= lane_tag_q[s-1];
+    end
+    if (!rst_n)
+      lane_valid_q <= '0;
+  end
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      res_valid[l] = lane_valid_q[4][l];
+      res_tag[TAG_BITS*l +: TAG_BITS] = lane_tag_q[4][l];
+      res_data[32*l +: 32] = 32'(l);
+    end
+
+  // micro-ops: registers disjoint from every micro-op in flight
+  typedef struct {
+    logic       busy;
+    logic [2:0] kind;
+    logic [4:0] vd;
+    logic [4:0] vs1;
+    logic [4:0] vs2;
+    logic [4:0] vs3;
+    int         groups;
+    int         expected;
+    int         done;
+    int         issued_at;
+  } slot_t;
+
+  slot_t slots [SLOTS];
+  int    group_queue [$];
+  int    group_ready_at [$];
+  int    stimulus;
+  int    finished;
+  int    cycle;
+
+  function automatic logic [31:0] registers_in_use();
+    logic [31:0] used;
+    used = '0;
+    for (int s = 0; s < SLOTS; s++)
+      if (slots[s].busy) begin
+        used[slots[s].vd] = 1'b1;
+        used[slots[s].vs1] = 1'b1;
+        used[slots[s].vs2] = 1'b1;
+        used[slots[s].vs3] = 1'b1;
+      end
+    return used;
+  endfunction
+
+  function automatic logic [4:0] free_register(inout logic [31:0] used);
+    logic [4:0] r;
+    do
+      r = 5'($urandom_range(0, 31));
+    while (used[r]);
+    used[r] = 1'b1;
+    return r;
+  endfunction
+
+  // a group's lane l carries element 8w+l of word w
+  logic [LANES-1:0] group_mask [SLOTS][16];
+  int               group_word [SLOTS];
+
+  task automatic issue_one();
+    int s;
+    logic [31:0] used;
+    int pick;
+    s = -1;
+    for (int i = 0; i < SLOTS; i++)
+      if (!slots[i].busy && s < 0)
+        s = i;
+    if (s < 0 || group_queue.size() > 2)
+      return;
+    used = registers_in_use();
+    if ($countones(~used) < 4)
+      return;
+    slots[s].busy = 1'b1;
+    slots[s].vd = free_register(used);
+    slots[s].vs1 = free_register(used);
+    slots[s].vs2 = free_register(used);
+    slots[s].vs3 = free_register(used);
+    slots[s].done = 0;
+    slots[s].expected = 0;
+    slots[s].issued_at = cycle;
+    pick = (finished == 0 && latency_slot < 0) ? 60 : $urandom_range(0, 99);
+    op_scalar_en = 1'b0;
+    op_func = '0;
+    if (pick < 40) begin
+      slots[s].kind = CLASS_FP;
+      op_func = 4'($urandom_range(0, 6));
+      op_scalar_en = (op_func >= FP_FADD) && ($urandom_range(0, 5) == 0);
+      // in place now and then
+      if ($urandom_range(0, 3) == 0)
+        slots[s].vs1 = slots[s].vd;
+    end else if (pick < 55) begin
+      slots[s].kind = CLASS_INT;
+      op_func = 4'($urandom_range(0, 14));
+      if ($urandom_range(0, 3) == 0)
+        slots[s].vs2 = slots[s].vd;
+    end else if (pick < 70) begin
+      slots[s].kind = CLASS_GATHER;
+      if (latency_slot < 0)
+        latency_slot = s;
+    end else if (pick < 80) begin
+      slots[s].kind = CLASS_SCATTER;
+    end else if (pick < 90) begin
+      slots[s].kind = CLASS_LOAD;
+    end else begin
+      slots[s].kind = CLASS_STORE;
+    end
+    if (slots[s].kind == CLASS_LOAD || slots[s].kind == CLASS_STORE) begin
+      slots[s].groups = 0;
+      slots[s].expected = 16;
+    end else begin
+      slots[s].groups = $urandom_range(1, 16);
+      for (int w = 0; w < slots[s].groups; w++) begin
+        group_mask[s][w] = ($urandom_range(0, 3) == 0) ? 8'hff : 8'($urandom);
+        slots[s].expected += $countones(group_mask[s][w]);
+        group_queue.push_back(s);
+        group_ready_at.push_back(cycle + 1);
+      end
+      if (slots[s].expected == 0) begin
+        group_mask[s][0] = 8'h01;
+        slots[s].expected = 1;
+      end
+      group_word[s] = 0;
+    end
+    op_valid = 1'b1;
+    op_slot = SLOT_BITS'(s);
+    op_class = slots[s].kind;
+    op_vd = slots[s].vd;
+    op_vs1 = slots[s].vs1;
+    op_vs2 = slots[s].vs2;
+    op_vs3 = slots[s].vs3;
+    op_scalar = $urandom;
   endtask
 
-  // rules of the arbiter, checked on every set of requests
+  // drive the issue interface a little after each edge
+  always @(posedge clk) begin
+    #1;
+    op_valid = 1'b0;
+    if (rst_n && cycle < CYCLES && $urandom_range(0, 3) != 0)
+      issue_one();
+    grp_valid = 1'b0;
+    grp_lane_valid = '0;
+    grp_elem = '0;
+    grp_slot = '0;
+    if (group_queue.size() > 0 && group_ready_at[0] <= cycle) begin
+      int s;
+      s = group_queue[0];
+      grp_valid = 1'b1;
+      grp_slot = SLOT_BITS'(s);
+      grp_lane_valid = group_mask[s][group_word[s]];
+      for (int l = 0; l < LANES; l++)
+        grp_elem[7*l +: 7] = 7'(8 * group_word[s] + l);
+    end
+    ls_ld_valid = ($urandom_range(0, 3) != 0);
+    ls_ld_data = {8{$urandom}};
+    ls_st_ready = ($urandom_range(0, 3) != 0);
+  end
+
+  // the first micro-op is a gather on an idle unit: edges from its
+  // acceptance, two before its first group, to its first collector write
+  int latency_slot;
+  int handed_over;
+  int latency;
+
+  always @(posedge clk) begin
+    if (rst_n && latency_slot >= 0 && latency < 0) begin
+      if (grp_valid && grp_ready && int'(grp_slot) == latency_slot && handed_over < 0)
+        handed_over = cycle;
+      for (int p = 0; p < PORTS; p++)
+        if (opnd_valid[p] && handed_over >= 0 && latency < 0
+            && int'(opnd_tag[TAG_BITS*p+7 +: SLOT_BITS]) == latency_slot)
+          latency = cycle - handed_over + 2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (grp_valid && grp_ready) begin
+        group_word[group_queue[0]]++;
+        void'(group_queue.pop_front());
+        void'(group_ready_at.pop_front());
+      end
+      for (int l = 0; l < LANES; l++)
+        if (done_lane_valid[l])
+          count_done(int'(done_lane_slot[SLOT_BITS*l +: SLOT_BITS]));
+      if (done_load_valid)
+        count_done(int'(done_load_slot));
+      if (done_store_valid)
+        count_done(int'(done_store_slot));
+    end
+  end
+
+  task automatic count_done(int s);
+    slots[s].done++;
+    if (!slots[s].busy || slots[s].done > slots[s].expected) begin
+      $error("slot %0d: more writes than elements", s);
+      errors++;
+    end
+    if (slots[s].done == slots[s].expected) begin
+      slots[s].busy = 1'b0;
+      finished++;
+    end
+  endtask
+
+  // rules, checked on the pick's outcome every cycle
   int errors;
   int reads;
   int completions;
+  int busy_count [LANES];
+  logic [COLLECTOR_DEPTH-1:0] busy_entries [LANES];
+  logic [COLLECTOR_DEPTH-1:0] release_next [LANES];
+  logic [BANKS-1:0] inplace_edge [0:15];
 
-  task automatic check_grants();
-    logic [BANKS-1:0] banks_read;
-    logic [BANKS-1:0] banks_written;
-    banks_read = '0;
-    banks_written = load_banks;
+  always @(negedge clk) begin
+    if (rst_n) begin
+      logic [BANKS-1:0] banks_read;
+      logic [BANKS-1:0] banks_written;
+      banks_read = u_dut.store_banks;
+      banks_written = u_dut.load_banks;
+      for (int l = 0; l < LANES; l++) begin
+        int operands;
+        int finishes;
+        operands = 0;
+        finishes = 0;
+        for (int j = 0; j < CANDIDATES; j++) begin
+          candidate_t c;
+          taken_t t;
+          logic [2:0] pending;
+          c = u_dut.candidates[l][j];
+          t = u_dut.taken[l][j];
+          if (t.operands == '0) begin
+            if (t.complete) begin
+              $error("lane %0d candidate %0d completes with no read", l, j);
+              errors++;
+            end
+            continue;
+          end
+          if (!c.valid) begin
+            $error("lane %0d candidate %0d granted while not valid", l, j);
+            errors++;
+          end
+
+          // each operand once, and a completion takes exactly the rest
+          if (c.source) begin
+            pending = u_dut.address_waiting[l][c.pointer[1:0]] ? 3'b001 : 3'b000;
+          end else begin
+            pending = u_dut.queue_pending[c.pointer][l];
+          end
+          if ((t.operands & ~pending) != '0) begin
+            $error("lane %0d candidate %0d: operands %b granted with %b pending", l, j, t.operands, pending);
+            errors++;
+          end
+          if (!c.index && t.complete != (t.operands == pending)) begin
+            $error("lane %0d candidate %0d: completion %0d with %b of %b", l, j, t.complete, t.operands, pending);
+            errors++;
+          end
+
+          for (int p = 0; p < 2; p++)
+            if (c.offered[p] && t.operands[c.operand[p]]) begin
+              operands++;
+              if (!c.no_bank[p]) begin
+                if (banks_read[c.bank[p]]) begin
+                  $error("bank %0d read twice", c.bank[p]);
+                  errors++;
+                end
+                banks_read[c.bank[p]] = 1'b1;
+                if (!c.source && u_dut.row_inplace[c.pointer][c.operand[p]]
+                    && inplace_edge[(cycle + 1) % 16][c.bank[p]]) begin
+                  $error("bank %0d read against its in-place write", c.bank[p]);
+                  errors++;
+                end
+              end
+            end
+
+          if (t.complete) begin
+            finishes++;
+            if (banks_written[c.dest]) begin
+              $error("lane %0d completes without the write slot of bank %0d", l, c.dest);
+              errors++;
+            end
+            banks_written[c.dest] = 1'b1;
+            if (!c.source && u_dut.row_inplace[c.pointer] != '0)
+              inplace_edge[(cycle + WRITE_DISTANCE) % 16][c.dest] = 1'b1;
+          end
+
+          // collector copy
+          if (u_dut.first_grant[l][j]) begin
+            if ((busy_entries[l] & u_dut.used_entry[l][j]) != '0 || $countones(u_dut.used_entry[l][j]) != 1) begin
+              $error("lane %0d takes collector entry %b while busy %b", l, u_dut.used_entry[l][j], busy_entries[l]);
+              errors++;
+            end
+            busy_entries[l] = busy_entries[l] | u_dut.used_entry[l][j];
+            busy_count[l]++;
+            if (busy_count[l] > COLLECTOR_DEPTH) begin
+              $error("lane %0d holds %0d collector entries", l, busy_count[l]);
+              errors++;
+            end
+          end
+          if (t.complete && !c.index)
+            release_next[l] = release_next[l] | u_dut.used_entry[l][j];
+        end
+        if (operands > 2) begin
+          $error("lane %0d gets %0d operands", l, operands);
+          errors++;
+        end
+        if (finishes > 1) begin
+          $error("lane %0d completes %0d elements", l, finishes);
+          errors++;
+        end
+        reads += operands;
+        completions += finishes;
+      end
+    end
+  end
+
+  // copy entries free one cycle after the completing grant
+  always @(posedge clk) begin
+    #2;
+    inplace_edge[cycle % 16] = '0;
     for (int l = 0; l < LANES; l++) begin
-      int operands;
-      int finished;
-      int new_entries;
-      int new_addresses;
-      operands = 0;
-      finished = 0;
-      new_entries = 0;
-      new_addresses = 0;
-      for (int j = 0; j < PER_LANE; j++) begin
-        int p;
-        p = j * LANES + l;
-        if ((grant[p] & ~(pending[p] & {3{valid[p]}})) != '0) begin
-          $error("lane %0d position %0d: grant of an operand that is not requested", l, p);
-          errors++;
-        end
-        for (int k = 0; k < 3; k++) begin
-          if (!grant[p][k])
-            continue;
-          operands++;
-          if (no_bank[p][k])
-            continue;
-          if (banks_read[bank[p][k]] || store_banks[bank[p][k]]) begin
-            $error("bank %0d read twice", bank[p][k]);
-            errors++;
-          end
-          if (inplace[p][k] && inplace_writes[bank[p][k]]) begin
-            $error("bank %0d read against its reserved in-place write", bank[p][k]);
-            errors++;
-          end
-          banks_read[bank[p][k]] = 1'b1;
-        end
-        if (complete[p]) begin
-          finished++;
-          if (index_read[p] || grant[p] != pending[p]) begin
-            $error("lane %0d position %0d completes with operands left", l, p);
-            errors++;
-          end
-          if (banks_written[dest[p]]) begin
-            $error("lane %0d position %0d completes without a write slot at bank %0d", l, p, dest[p]);
-            errors++;
-          end
-          banks_written[dest[p]] = 1'b1;
-        end else if (|grant[p] && !index_read[p] && grant[p] == pending[p]) begin
-          $error("lane %0d position %0d takes its last operand without completing", l, p);
-          errors++;
-        end
-        if (|grant[p] && index_read[p])
-          new_addresses++;
-        else if (|grant[p] && !started[p])
-          new_entries++;
-      end
-      if (operands > 2) begin
-        $error("lane %0d gets %0d operands", l, operands);
-        errors++;
-      end
-      if (finished > 1) begin
-        $error("lane %0d completes %0d elements", l, finished);
-        errors++;
-      end
-      if (new_entries > int'(free_entries[l])) begin
-        $error("lane %0d starts %0d elements with %0d collector entries free", l, new_entries, free_entries[l]);
-        errors++;
-      end
-      if (new_addresses > int'(free_addresses[l])) begin
-        $error("lane %0d takes %0d address entries with %0d free", l, new_addresses, free_addresses[l]);
-        errors++;
-      end
-      reads += operands;
-      completions += finished;
+      busy_entries[l] = busy_entries[l] & ~release_next[l];
+      busy_count[l] -= $countones(release_next[l]);
+      release_next[l] = '0;
     end
-    if (read_banks != (banks_read | store_banks)) begin
-      $error("bank summary disagrees with the grants");
-      errors++;
-    end
-  endtask
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   initial begin
     errors = 0;
+    latency_slot = -1;
+    handed_over = -1;
+    latency = -1;
     reads = 0;
     completions = 0;
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      randomize_requests((cycle % 4 == 0) ? 30 : 90);
-      #1;
-      check_grants();
+    finished = 0;
+    stimulus = 0;
+    cycle = 0;
+    op_valid = 1'b0;
+    grp_valid = 1'b0;
+    ls_ld_valid = 1'b0;
+    ls_st_ready = 1'b1;
+    for (int s = 0; s < SLOTS; s++)
+      slots[s].busy = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      busy_count[l] = 0;
+      busy_entries[l] = '0;
+      release_next[l] = '0;
     end
-    $display("vec_arbiter_tb: %0d request sets, %0d reads and %0d completions granted, %0d errors",
-             CYCLES, reads, completions, errors);
+    for (int i = 0; i < 16; i++)
+      inplace_edge[i] = '0;
+    repeat (4) @(posedge clk);
+    #1 rst_n = 1'b1;
+    wait (cycle >= CYCLES);
+    fork
+      wait (group_queue.size() == 0 && !(slots[0].busy | slots[1].busy | slots[2].busy | slots[3].busy
+            | slots[4].busy | slots[5].busy | slots[6].busy | slots[7].busy));
+      repeat (DRAIN) @(posedge clk);
+    join_any
+    for (int s = 0; s < SLOTS; s++)
+      if (slots[s].busy) begin
+        $error("slot %0d (class %0d) left with %0d of %0d elements after the drain", s, slots[s].kind,
+               slots[s].done, slots[s].expected);
+        errors++;
+      end
+    $display("vec_arbiter_tb: gather on an idle unit, acceptance to first collector write: %0d cycles", latency);
+    if (latency < 0 || latency > 10) begin
+      $error("gather latency %0d cycles, more than 10", latency);
+      errors++;
+    end
+    $display("vec_arbiter_tb: %0d cycles, %0d micro-ops finished, %0d reads and %0d completions granted, %0d errors",
+             cycle, finished, reads, completions, errors);
     if (errors != 0)
       $fatal(1, "vec_arbiter_tb failed");
-    if (reads < CYCLES)
+    if (reads < CYCLES || finished < 100)
       $fatal(1, "vec_arbiter_tb: too few grants to be a test");
     $finish;
   end
