@@ -32,18 +32,22 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # bank ports
+# Each delay is the period less the budget inside and the 30 ps of setup
+# uncertainty, which the top holds. The minimum of 40 ps is the top's own
+# register and wire at the fast corner, so the bank macros' hold padding
+# stays on the top's side of the pins.
 set bank_inputs [get_ports {bank_rd_en* bank_rd_addr* bank_rd_hi* bank_wr_*}]
-set_input_delay {*}$core -max 700 $bank_inputs
-set_input_delay {*}$core -min 0 $bank_inputs
-set_output_delay {*}$core -max 800 [get_ports bank_rd_data*]
+set_input_delay {*}$core -max 670 $bank_inputs
+set_input_delay {*}$core -min 40 $bank_inputs
+set_output_delay {*}$core -max 770 [get_ports bank_rd_data*]
 set_output_delay {*}$core -min 0 [get_ports bank_rd_data*]
 
 # operand ports
-set_input_delay {*}$core -max 750 [get_ports opnd_*]
-set_input_delay {*}$core -min 0 [get_ports opnd_*]
+set_input_delay {*}$core -max 720 [get_ports opnd_*]
+set_input_delay {*}$core -min 40 [get_ports opnd_*]
 
 # result ports
-set_output_delay {*}$core -max 800 [get_ports res_*]
+set_output_delay {*}$core -max 770 [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]
 
 # ring ports

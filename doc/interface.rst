@@ -267,6 +267,11 @@ holds the rest of the period, less the 30 ps of setup uncertainty.
      - 200 ps from the result register
      - 770 ps
 
+The top also delivers every ``bank_*`` and ``opnd_*`` input at least 40 ps
+after the launching clock edge at the fast corner. The partition's hold
+padding into the bank macros then fits inside its 300 ps, and any further
+padding is the top's.
+
 A path from one partition's read register to another partition's collector
 has 1000 - 200 - 250 - 30 = 520 ps at the top. The physical plan shares that
 out between skew, derate, wire and the read crossbar.

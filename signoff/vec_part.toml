@@ -25,20 +25,20 @@ load_ff = 5
 [[timing.port]]
 name = "bank_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.8]
+input_ns = [0.04, 0.67]
+output_ns = [0.0, 0.77]
 
 # operands: 250 ps inside to the collector register
 [[timing.port]]
 name = "opnd_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.75]
+input_ns = [0.04, 0.72]
 
 # results: 200 ps from the result register
 [[timing.port]]
 name = "res_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.77]
 
 # ring: 40% of the ring period inside, since partitions pass the ring
 # between their own pins and the top's wire needs the rest
