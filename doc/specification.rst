@@ -38,7 +38,7 @@ without parameter overrides.
      - 16
      - register banks, four in each partition
    * - ``COLLECTOR_DEPTH``
-     - 4
+     - 8
      - operand collector entries per lane (architects accept 3 to 8)
    * - ``SLOTS``
      - 8

@@ -11,7 +11,7 @@ package vec_pkg;
   localparam int XREGS = 16;
 
   // operand collector entries per lane
-  localparam int COLLECTOR_DEPTH = 4;
+  localparam int COLLECTOR_DEPTH = 8;
 
   // issue and dispatch
   localparam int SLOTS = 8;
