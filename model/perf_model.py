@@ -10,9 +10,9 @@ SLOTS = 8
 WRITE_DISTANCE = 10
 READ_LATENCY = 3
 ADDRESS_DEPTH = 4
-CANDIDATES = 6
+CANDIDATES = 4
+SLOT_CANDIDATES = 3
 ADDRESS_CANDIDATES = 2
-OFFERS = 2
 PORTS = 2
 
 NORMAL = 0
@@ -97,49 +97,68 @@ class Address:
 
 
 class Candidate:
-    """One entry of a lane's stage-1 register."""
-    __slots__ = ("element", "operands", "remaining", "needs_entry", "age")
+    """One entry of a lane's stage-1 register, with its three planned offers."""
+    __slots__ = ("element", "operands", "remaining", "expected", "needs_entry",
+                 "age", "first", "two_left", "one_left")
 
-    def __init__(self, element, operands, remaining, needs_entry, age):
+    def __init__(self, element, operands, remaining, expected, needs_entry, age):
         self.element = element
         self.operands = operands
         self.remaining = remaining
+        self.expected = expected
         self.needs_entry = needs_entry
         self.age = age
+        # (operands, completes) for round 1 and for round 2 with two or one
+        # ports left
+        self.first = ((), False)
+        self.two_left = ((), False)
+        self.one_left = ((), False)
 
 
 class Request:
-    __slots__ = ("lane", "position", "candidate", "operands", "remaining", "rank")
+    __slots__ = ("lane", "candidate", "operands", "completes")
 
-    def __init__(self, lane, position, candidate, operands, remaining):
+    def __init__(self, lane, candidate, operands, completes):
         self.lane = lane
-        self.position = position
         self.candidate = candidate
         self.operands = operands
-        self.remaining = remaining
-        self.rank = 0
+        self.completes = completes
 
     def banks(self):
         x = self.candidate.element
         return {x.banks[op] for op in self.operands if x.banks[op] is not None}
 
-    def completing(self):
-        return self.candidate.element.kind != INDEX and len(self.operands) == len(self.remaining)
 
-    # the whole request where its banks and write slot are still free, else
-    # the free reads of it that leave an operand for later
-    def fitting(self, ports, completed, taken_banks, taken_writes):
-        x = self.candidate.element
-        free = [op for op in self.operands if x.banks[op] is None or x.banks[op] not in taken_banks]
-        if (len(free) == len(self.operands) <= ports
-                and not (self.completing() and (completed or x.dest in taken_writes))):
-            return self
-        if x.kind != NORMAL:
-            return None
-        free = free[:min(ports, len(self.remaining) - 1)]
-        if not free:
-            return None
-        return Request(self.lane, self.position, self.candidate, tuple(free), self.remaining)
+def whole(c):
+    return c.element.kind != INDEX and len(c.operands) == len(c.expected)
+
+
+def plan(listed, slotted, ports, exclude, blocked=frozenset()):
+    """Greedy offer set of up to `ports` reads, at most one completing."""
+    offers = {}
+    banks = set(blocked)
+    completing = False
+    for j, c in enumerate(listed):
+        if ports == 0 or j in exclude:
+            continue
+        x = c.element
+        operands = list(c.operands)
+        completes = whole(c) and j in slotted
+        if whole(c) and not completes:
+            # no write slot: a partial read that leaves an operand, or nothing
+            operands = operands[:1] if x.kind == NORMAL and len(operands) == 2 else []
+        operands = [op for op in operands if x.banks[op] is None or x.banks[op] not in banks]
+        if completes and (completing or len(operands) < len(c.operands) or len(operands) > ports):
+            completes = False
+            operands = operands[:1] if x.kind == NORMAL and len(c.operands) == 2 else []
+        operands = operands[:ports]
+        if not operands:
+            continue
+        offers[j] = (tuple(operands), completes)
+        ports -= len(operands)
+        completing |= completes
+        banks |= {x.banks[op] for op in operands if x.banks[op] is not None}
+    return offers
 
 
 class Dispatch:
@@ -157,16 +176,21 @@ class Dispatch:
         self.collected = []
         # boundary registers between the two stages
         self.stage_q = [[] for _ in range(LANES)]
+        self.asked_q = set()
         self.lane_order = list(range(LANES))
         self.lane_order_next = list(range(LANES))
         self.granted_q = {}
 
-    # stage 1: each lane's ordered candidates for the next cycle, from the
-    # state registered at the last edge plus the two bypasses
+    # stage 1: each lane's candidates for the next cycle, from the state
+    # registered at the last edge plus the two bypasses, with write slots
+    # given out and the offers of both rounds planned
     def select(self, cycle, group):
         inplace_writes = {b for (b, flag) in self.writes.get(cycle + 2, []) if flag}
         chosen = []
         for lane in range(LANES):
+            # the round-1 reads of the pick running now are taken as granted
+            offered_now = {id(c.element): set(c.first[0])
+                           for c in self.stage_q[lane] if c.first[0]}
             sources = [e.source for e in self.address[lane]
                        if e.source is not None and e.landing < cycle]
             for entry in self.address[lane]:
@@ -185,108 +209,136 @@ class Dispatch:
             listed = []
             for x, age in found:
                 remaining = x.remaining()
-                if not remaining:
+                expected = remaining - offered_now.get(id(x), set())
+                if not expected:
                     continue
-                usable = [op for op in sorted(remaining)
+                usable = [op for op in sorted(expected)
                           if not (x.inplace[op] and x.banks[op] in inplace_writes)]
                 operands = tuple(usable[:PORTS])
                 if len(operands) == 2 and x.banks[operands[0]] == x.banks[operands[1]] is not None:
                     operands = operands[:1]
-                # an element with every read held back still takes its place
                 needs_entry = x.kind != INDEX and not x.started
-                listed.append(Candidate(x, operands, remaining, needs_entry, age))
+                listed.append(Candidate(x, operands, remaining, expected, needs_entry, age))
                 if len(listed) == self.candidates:
                     break
             chosen.append(listed)
 
+        chosen = [[c for c in listed if c.operands] for listed in chosen]
+
+        # write slots of the pick cycle: by candidate position, then lane order
+        rank = {lane: n for n, lane in enumerate(self.lane_order)}
+        wanted = sorted((j, rank[lane], lane) for lane in range(LANES)
+                        for j, c in enumerate(chosen[lane][:SLOT_CANDIDATES])
+                        if c.operands and whole(c))
+        taken = set()
+        slotted = [set() for _ in range(LANES)]
+        for j, _, lane in wanted:
+            dest = chosen[lane][j].element.dest
+            if dest not in taken:
+                taken.add(dest)
+                slotted[lane].add(j)
+
+        asked = set()
+        firsts = []
+        for lane in range(LANES):
+            listed = chosen[lane]
+            first = plan(listed, slotted[lane], PORTS, set())
+            firsts.append(first)
+            for j, (operands, completes) in first.items():
+                listed[j].first = (operands, completes)
+                asked |= {listed[j].element.banks[op] for op in operands
+                          if listed[j].element.banks[op] is not None}
+        # round 2 is planned on the banks that no lane asks for in round 1
+        for lane in range(LANES):
+            listed = chosen[lane]
+            two_left = plan(listed, slotted[lane], 2, set(firsts[lane]), asked)
+            one_left = plan(listed, slotted[lane], 1, set(firsts[lane]), asked)
+            for j, c in enumerate(listed):
+                c.two_left = two_left.get(j, ((), False))
+                c.one_left = one_left.get(j, ((), False))
+        self.asked_next = asked
+
         # lane order for the bank pickers, by the age of each lane's first candidate
         self.lane_order_next = sorted(range(LANES), key=lambda lane: (
-            chosen[lane][0].age if chosen[lane] and chosen[lane][0].operands else 1 << 30, lane))
-        return [[c for c in listed if c.operands] for listed in chosen]
+            chosen[lane][0].age if chosen[lane] else 1 << 30, lane))
+        return chosen
 
-    # stage 2: kills, copy limits, two rounds of per-resource picks
+    # stage 2: kills and copy limits, round 1 on every bank, round 2 on the
+    # banks that round 1 left unasked; no read is ever given back
     def pick(self, cycle):
-        live = []
+        rank = {lane: n for n, lane in enumerate(self.lane_order)}
+        offers = []
         for lane in range(LANES):
             entries_free = self.depth - self.busy[lane]
             addresses_free = self.address_depth - len(self.address[lane])
             entry_rank = 0
             address_rank = 0
-            requests = []
-            for position, c in enumerate(self.stage_q[lane]):
+            live = []
+            for c in self.stage_q[lane]:
                 x = c.element
                 killed = self.granted_q.get(id(x), frozenset())
-                operands = tuple(op for op in c.operands if op not in killed)
-                if not operands:
-                    continue
                 remaining = c.remaining - killed
-                needs_entry = c.needs_entry and not killed
                 if x.kind == INDEX:
                     address_rank += 1
                     if address_rank > addresses_free:
                         continue
-                elif needs_entry:
+                elif c.needs_entry and not killed:
                     entry_rank += 1
                     if entry_rank > entries_free:
                         continue
-                requests.append(Request(lane, position, c, operands, remaining))
-            live.append(requests)
+                roles = []
+                for operands, completes in (c.first, c.two_left, c.one_left):
+                    operands = tuple(op for op in operands if op not in killed)
+                    covers = x.kind != INDEX and operands and set(operands) == remaining
+                    if covers and not completes:
+                        operands = ()
+                    roles.append((operands, bool(covers)))
+                live.append((c, roles))
+            offers.append(live)
 
-        rank = {lane: n for n, lane in enumerate(self.lane_order)}
-        taken_banks = set()
-        taken_writes = set()
-        ports = [PORTS] * LANES
-        completed = [False] * LANES
-        used = [set() for _ in range(LANES)]
-        grants = []
-        for round_number in range(2):
-            offered = []
-            for lane in range(LANES):
-                count = 0
-                for r in live[lane]:
-                    if ports[lane] == 0 or count == OFFERS or r.position in used[lane]:
-                        continue
-                    if round_number == 0:
-                        offer = r
-                    else:
-                        offer = r.fitting(ports[lane], completed[lane], taken_banks, taken_writes)
-                    if offer is not None:
-                        offer.rank = count
-                        offered.append(offer)
-                        count += 1
-
-            # per-resource pick: first offers before second ones, then lane order
-            order = sorted(offered, key=lambda r: (r.rank, rank[r.lane]))
-            bank_winner = {}
-            write_winner = {}
-            for r in order:
+        def award(requests, blocked):
+            winner = {}
+            for r in sorted(requests, key=lambda r: rank[r.lane]):
                 for b in r.banks():
-                    bank_winner.setdefault(b, r)
-                if r.completing():
-                    write_winner.setdefault(r.candidate.element.dest, r)
-
-            # lane accept, first offer first: won reads are taken while ports
-            # last, and a completion needs its write slot and a free lane
-            for r in sorted(offered, key=lambda r: (r.lane, r.rank)):
+                    if b not in blocked:
+                        winner.setdefault(b, r)
+            won = []
+            for r in requests:
                 x = r.candidate.element
-                won = [op for op in r.operands
-                       if x.banks[op] is None or bank_winner[x.banks[op]] is r]
-                won = won[:ports[r.lane]]
-                complete = x.kind != INDEX and len(won) == len(r.remaining)
-                if complete and (completed[r.lane] or write_winner.get(x.dest) is not r):
-                    won = won[:-1] if x.kind == NORMAL else []
-                elif not complete and x.kind == SOURCE:
-                    won = []
-                if not won:
-                    continue
-                taken = Request(r.lane, r.position, r.candidate, tuple(won), r.remaining)
-                grants.append(taken)
-                used[r.lane].add(r.position)
-                ports[r.lane] -= len(won)
-                if taken.completing():
-                    completed[r.lane] = True
-                    taken_writes.add(x.dest)
-                taken_banks |= taken.banks()
+                kept = tuple(op for op in r.operands
+                             if x.banks[op] is None or winner.get(x.banks[op]) is r)
+                if kept:
+                    won.append(Request(r.lane, r.candidate, kept,
+                                       r.completes and len(kept) == len(r.operands)))
+            return won
+
+        first = [Request(lane, c, roles[0][0], roles[0][1])
+                 for lane in range(LANES) for c, roles in offers[lane] if roles[0][0]]
+        grants = award(first, set())
+        reads = [0] * LANES
+        completed = [False] * LANES
+        for r in grants:
+            reads[r.lane] += len(r.operands)
+            completed[r.lane] |= r.completes
+        second = []
+        for lane in range(LANES):
+            if reads[lane] == PORTS:
+                continue
+            role = 1 if reads[lane] == 0 else 2
+            for c, roles in offers[lane]:
+                operands, completes = roles[role]
+                if operands and not (completes and completed[lane]):
+                    second.append(Request(lane, c, operands, completes))
+        grants += award(second, self.asked_q)
+
+        # the rules the organisation guarantees
+        banks = [b for r in grants for b in r.banks()]
+        assert len(banks) == len(set(banks))
+        dests = [r.candidate.element.dest for r in grants if r.completes]
+        assert len(dests) == len(set(dests))
+        for lane in range(LANES):
+            assert sum(len(r.operands) for r in grants if r.lane == lane) <= PORTS
+            assert sum(r.completes for r in grants if r.lane == lane) <= 1
         return grants
 
     def apply(self, cycle, grants):
@@ -302,6 +354,7 @@ class Dispatch:
                 x.started = True
                 self.busy[lane] += 1
                 assert self.busy[lane] <= self.depth
+            assert r.completes == (x.kind != INDEX and not any(x.pending))
             if any(x.pending):
                 continue
             if x.kind == INDEX:
@@ -391,6 +444,7 @@ def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
         unit.granted_q = unit.apply(cycle, grants)
         unit.stage_q = chosen
         unit.lane_order = unit.lane_order_next
+        unit.asked_q = unit.asked_next
         if unit.head_done:
             unit.rows.pop(0)
         if group is not None:
