@@ -10,9 +10,6 @@ SLOTS = 8
 WRITE_DISTANCE = 10
 READ_LATENCY = 3
 ADDRESS_DEPTH = 4
-CANDIDATES = 4
-SLOT_CANDIDATES = 3
-ADDRESS_CANDIDATES = 2
 PORTS = 2
 
 NORMAL = 0
@@ -53,7 +50,7 @@ class Element:
         self.dest_inplace = dest_inplace
 
     def remaining(self):
-        return frozenset(op for op, flag in enumerate(self.pending) if flag)
+        return [op for op, flag in enumerate(self.pending) if flag]
 
 
 def queue_element(uop, number):
@@ -88,83 +85,27 @@ class Row:
 
 
 class Address:
-    __slots__ = ("index", "source", "landing")
+    __slots__ = ("source", "landing")
 
     def __init__(self, index, landing):
-        self.index = index
-        self.source = None
+        self.source = source_element(index)
         self.landing = landing
 
 
-class Candidate:
-    """One entry of a lane's stage-1 register, with its three planned offers."""
-    __slots__ = ("element", "operands", "remaining", "expected", "needs_entry",
-                 "age", "first", "two_left", "one_left")
+class Offer:
+    """Reads that one lane offers from one element in one cycle."""
+    __slots__ = ("lane", "element", "operands", "completes")
 
-    def __init__(self, element, operands, remaining, expected, needs_entry, age):
-        self.element = element
-        self.operands = operands
-        self.remaining = remaining
-        self.expected = expected
-        self.needs_entry = needs_entry
-        self.age = age
-        # (operands, completes) for round 1 and for round 2 with two or one
-        # ports left
-        self.first = ((), False)
-        self.two_left = ((), False)
-        self.one_left = ((), False)
-
-
-class Request:
-    __slots__ = ("lane", "candidate", "operands", "completes")
-
-    def __init__(self, lane, candidate, operands, completes):
+    def __init__(self, lane, element, operands, completes):
         self.lane = lane
-        self.candidate = candidate
+        self.element = element
         self.operands = operands
         self.completes = completes
 
-    def banks(self):
-        x = self.candidate.element
-        return {x.banks[op] for op in self.operands if x.banks[op] is not None}
-
-
-def whole(c):
-    return c.element.kind != INDEX and len(c.operands) == len(c.expected)
-
-
-def plan(listed, slotted, ports, exclude, blocked=frozenset()):
-    """Greedy offer set of up to `ports` reads, at most one completing."""
-    offers = {}
-    banks = set(blocked)
-    completing = False
-    for j, c in enumerate(listed):
-        if ports == 0 or j in exclude:
-            continue
-        x = c.element
-        operands = list(c.operands)
-        completes = whole(c) and j in slotted
-        if whole(c) and not completes:
-            # no write slot: a partial read that leaves an operand, or nothing
-            operands = operands[:1] if x.kind == NORMAL and len(operands) == 2 else []
-        operands = [op for op in operands if x.banks[op] is None or x.banks[op] not in banks]
-        if completes and (completing or len(operands) < len(c.operands) or len(operands) > ports):
-            completes = False
-            operands = operands[:1] if x.kind == NORMAL and len(c.operands) == 2 else []
-        operands = operands[:ports]
-        if not operands:
-            continue
-        offers[j] = (tuple(operands), completes)
-        ports -= len(operands)
-        completing |= completes
-        banks |= {x.banks[op] for op in operands if x.banks[op] is not None}
-    return offers
-
 
 class Dispatch:
-    def __init__(self, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
+    def __init__(self, depth, address_depth=ADDRESS_DEPTH):
         self.depth = depth
-        self.candidates = candidates
         self.address_depth = address_depth
         self.rows = []
         self.head_done = False
@@ -174,167 +115,109 @@ class Dispatch:
         self.writes = {}
         self.completions = []
         self.collected = []
-        # boundary registers between the two stages
-        self.stage_q = [[] for _ in range(LANES)]
-        self.asked_q = set()
-        self.lane_order = list(range(LANES))
-        self.lane_order_next = list(range(LANES))
-        self.granted_q = {}
 
-    # stage 1: each lane's candidates for the next cycle, from the state
-    # registered at the last edge plus the two bypasses, with write slots
-    # given out and the offers of both rounds planned
-    def select(self, cycle, group):
-        inplace_writes = {b for (b, flag) in self.writes.get(cycle + 2, []) if flag}
-        chosen = []
+    # offers of one lane from the registered state: X is the address-unit
+    # head or the oldest cell, Y the next cell's first read while X is single
+    def offers(self, cycle, lane):
+        blocked = {b for (b, flag) in self.writes.get(cycle + 1, []) if flag}
+        free_entries = self.depth - self.busy[lane]
+        free_addresses = self.address_depth - len(self.address[lane])
+        cells = [(row.elements[lane], row.sequence) for row in self.rows
+                 if row.elements[lane] is not None and any(row.elements[lane].pending)]
+        heads = [a.source for a in self.address[lane]
+                 if a.landing < cycle and any(a.source.pending)]
+
+        def usable(x, op):
+            return not (x.inplace[op] and x.banks[op] in blocked)
+
+        x_offer = None
+        x_entry = False
+        x_index = False
+        if heads:
+            x = heads[0]
+            age = -1
+            if free_entries >= 1:
+                x_offer = Offer(lane, x, (0,), True)
+                x_entry = True
+            later = cells
+        elif cells:
+            x, age = cells[0]
+            later = cells[1:]
+            remaining = x.remaining()
+            operands = [op for op in remaining[:PORTS] if usable(x, op)]
+            if (len(operands) == 2 and x.banks[operands[0]] is not None
+                    and x.banks[operands[0]] == x.banks[operands[1]]):
+                operands = operands[:1]
+            needs_entry = x.kind == NORMAL and not x.started
+            allowed = (free_addresses >= 1) if x.kind == INDEX else (not needs_entry or free_entries >= 1)
+            if operands and allowed:
+                x_offer = Offer(lane, x, tuple(operands),
+                                x.kind == NORMAL and len(operands) == len(remaining))
+                x_entry = needs_entry
+                x_index = x.kind == INDEX
+        else:
+            return None, None, 1 << 30
+
+        y_offer = None
+        if later and (x_offer is None or len(x_offer.operands) == 1):
+            y, _ = later[0]
+            remaining = y.remaining()
+            op = remaining[0]
+            completes = y.kind == NORMAL and len(remaining) == 1
+            if y.kind == INDEX:
+                allowed = free_addresses >= 1 + x_index
+            elif not y.started:
+                allowed = free_entries >= 1 + x_entry
+            else:
+                allowed = True
+            if not completes and allowed and usable(y, op):
+                y_offer = Offer(lane, y, (op,), False)
+        return x_offer, y_offer, age
+
+    # one flat pick: banks and write slots to the oldest lane, X before Y
+    def pick(self, cycle, store_banks=frozenset(), load_banks=frozenset()):
+        lanes = []
         for lane in range(LANES):
-            # the round-1 reads of the pick running now are taken as granted
-            offered_now = {id(c.element): set(c.first[0])
-                           for c in self.stage_q[lane] if c.first[0]}
-            sources = [e.source for e in self.address[lane]
-                       if e.source is not None and e.landing < cycle]
-            for entry in self.address[lane]:
-                if entry.landing == cycle:
-                    # built from the read crossbar output in its landing cycle
-                    entry.source = source_element(entry.index)
-                    sources.append(entry.source)
-            found = [(x, 0) for x in sources if any(x.pending)][:ADDRESS_CANDIDATES]
-            for row in self.rows:
-                x = row.elements[lane]
-                if x is not None:
-                    found.append((x, 1 + row.sequence))
-            if group is not None and group.elements[lane] is not None:
-                found.append((group.elements[lane], 1 + group.sequence))
+            x_offer, y_offer, age = self.offers(cycle, lane)
+            lanes.append((age, lane, x_offer, y_offer))
+        lanes.sort(key=lambda item: (item[0], item[1]))
 
-            listed = []
-            for x, age in found:
-                remaining = x.remaining()
-                expected = remaining - offered_now.get(id(x), set())
-                if not expected:
+        bank_owner = {b: None for b in store_banks}
+        slot_owner = {b: None for b in load_banks}
+        for _, _, x_offer, y_offer in lanes:
+            for offer in (x_offer, y_offer):
+                if offer is None:
                     continue
-                usable = [op for op in sorted(expected)
-                          if not (x.inplace[op] and x.banks[op] in inplace_writes)]
-                operands = tuple(usable[:PORTS])
-                if len(operands) == 2 and x.banks[operands[0]] == x.banks[operands[1]] is not None:
-                    operands = operands[:1]
-                needs_entry = x.kind != INDEX and not x.started
-                listed.append(Candidate(x, operands, remaining, expected, needs_entry, age))
-                if len(listed) == self.candidates:
-                    break
-            chosen.append(listed)
+                x = offer.element
+                for op in offer.operands:
+                    b = x.banks[op]
+                    if b is not None and b not in bank_owner:
+                        bank_owner[b] = (offer, op)
+            if x_offer is not None and x_offer.completes:
+                slot_owner.setdefault(x_offer.element.dest, x_offer)
 
-        chosen = [[c for c in listed if c.operands] for listed in chosen]
+        grants = []
+        for _, lane, x_offer, y_offer in lanes:
+            for offer in (x_offer, y_offer):
+                if offer is None:
+                    continue
+                x = offer.element
+                won = [op for op in offer.operands
+                       if x.banks[op] is None or bank_owner.get(x.banks[op]) == (offer, op)]
+                completes = False
+                if offer.completes and len(won) == len(offer.operands):
+                    if slot_owner.get(x.dest) is offer:
+                        completes = True
+                    else:
+                        # keep one operand for later
+                        won = won[:-1]
+                if won:
+                    grants.append(Offer(lane, x, tuple(won), completes))
 
-        # write slots of the pick cycle: by candidate position, then lane order
-        rank = {lane: n for n, lane in enumerate(self.lane_order)}
-        wanted = sorted((j, rank[lane], lane) for lane in range(LANES)
-                        for j, c in enumerate(chosen[lane][:SLOT_CANDIDATES])
-                        if c.operands and whole(c))
-        taken = set()
-        slotted = [set() for _ in range(LANES)]
-        for j, _, lane in wanted:
-            dest = chosen[lane][j].element.dest
-            if dest not in taken:
-                taken.add(dest)
-                slotted[lane].add(j)
-
-        asked = set()
-        firsts = []
-        for lane in range(LANES):
-            listed = chosen[lane]
-            first = plan(listed, slotted[lane], PORTS, set())
-            firsts.append(first)
-            for j, (operands, completes) in first.items():
-                listed[j].first = (operands, completes)
-                asked |= {listed[j].element.banks[op] for op in operands
-                          if listed[j].element.banks[op] is not None}
-        # round 2 is planned on the banks that no lane asks for in round 1
-        for lane in range(LANES):
-            listed = chosen[lane]
-            two_left = plan(listed, slotted[lane], 2, set(firsts[lane]), asked)
-            one_left = plan(listed, slotted[lane], 1, set(firsts[lane]), asked)
-            for j, c in enumerate(listed):
-                c.two_left = two_left.get(j, ((), False))
-                c.one_left = one_left.get(j, ((), False))
-        self.asked_next = asked
-
-        # lane order for the bank pickers, by the age of each lane's first candidate
-        self.lane_order_next = sorted(range(LANES), key=lambda lane: (
-            chosen[lane][0].age if chosen[lane] else 1 << 30, lane))
-        return chosen
-
-    # stage 2: kills and copy limits, round 1 on every bank, round 2 on the
-    # banks that round 1 left unasked; no read is ever given back
-    def pick(self, cycle):
-        rank = {lane: n for n, lane in enumerate(self.lane_order)}
-        offers = []
-        for lane in range(LANES):
-            entries_free = self.depth - self.busy[lane]
-            addresses_free = self.address_depth - len(self.address[lane])
-            entry_rank = 0
-            address_rank = 0
-            live = []
-            for c in self.stage_q[lane]:
-                x = c.element
-                killed = self.granted_q.get(id(x), frozenset())
-                remaining = c.remaining - killed
-                if x.kind == INDEX:
-                    address_rank += 1
-                    if address_rank > addresses_free:
-                        continue
-                elif c.needs_entry and not killed:
-                    entry_rank += 1
-                    if entry_rank > entries_free:
-                        continue
-                roles = []
-                for operands, completes in (c.first, c.two_left, c.one_left):
-                    operands = tuple(op for op in operands if op not in killed)
-                    covers = x.kind != INDEX and operands and set(operands) == remaining
-                    if covers and not completes:
-                        operands = ()
-                    roles.append((operands, bool(covers)))
-                live.append((c, roles))
-            offers.append(live)
-
-        def award(requests, blocked):
-            winner = {}
-            for r in sorted(requests, key=lambda r: rank[r.lane]):
-                for b in r.banks():
-                    if b not in blocked:
-                        winner.setdefault(b, r)
-            won = []
-            for r in requests:
-                x = r.candidate.element
-                kept = tuple(op for op in r.operands
-                             if x.banks[op] is None or winner.get(x.banks[op]) is r)
-                if kept:
-                    won.append(Request(r.lane, r.candidate, kept,
-                                       r.completes and len(kept) == len(r.operands)))
-            return won
-
-        first = [Request(lane, c, roles[0][0], roles[0][1])
-                 for lane in range(LANES) for c, roles in offers[lane] if roles[0][0]]
-        grants = award(first, set())
-        reads = [0] * LANES
-        completed = [False] * LANES
-        for r in grants:
-            reads[r.lane] += len(r.operands)
-            completed[r.lane] |= r.completes
-        second = []
-        for lane in range(LANES):
-            if reads[lane] == PORTS:
-                continue
-            role = 1 if reads[lane] == 0 else 2
-            for c, roles in offers[lane]:
-                operands, completes = roles[role]
-                if operands and not (completes and completed[lane]):
-                    second.append(Request(lane, c, operands, completes))
-        grants += award(second, self.asked_q)
-
-        # the rules the organisation guarantees
-        banks = [b for r in grants for b in r.banks()]
+        banks = [x.banks[op] for r in grants for x in [r.element]
+                 for op in r.operands if x.banks[op] is not None]
         assert len(banks) == len(set(banks))
-        dests = [r.candidate.element.dest for r in grants if r.completes]
+        dests = [r.element.dest for r in grants if r.completes]
         assert len(dests) == len(set(dests))
         for lane in range(LANES):
             assert sum(len(r.operands) for r in grants if r.lane == lane) <= PORTS
@@ -342,11 +225,9 @@ class Dispatch:
         return grants
 
     def apply(self, cycle, grants):
-        granted = {}
         for r in grants:
-            x = r.candidate.element
+            x = r.element
             lane = r.lane
-            granted[id(x)] = frozenset(r.operands)
             for op in r.operands:
                 assert x.pending[op]
                 x.pending[op] = False
@@ -362,7 +243,7 @@ class Dispatch:
                 assert len(self.address[lane]) <= self.address_depth
                 continue
             if x.kind == SOURCE:
-                self.address[lane] = [e for e in self.address[lane] if e.source is not x]
+                self.address[lane] = [a for a in self.address[lane] if a.source is not x]
             release = self.release.setdefault(cycle + 1, [0] * LANES)
             release[lane] += 1
             self.writes.setdefault(cycle + WRITE_DISTANCE, []).append((x.dest, x.dest_inplace))
@@ -371,7 +252,6 @@ class Dispatch:
             x.uop.unwritten -= 1
             if x.uop.unwritten == 0:
                 x.uop.finish = cycle + WRITE_DISTANCE
-        return granted
 
     def row_done(self, row):
         return all(x is None or not any(x.pending) for x in row.elements)
@@ -403,8 +283,8 @@ def workload(name, count, rng):
     return uops
 
 
-def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
-    unit = Dispatch(depth, candidates, address_depth)
+def run(uops, depth, address_depth=ADDRESS_DEPTH):
+    unit = Dispatch(depth, address_depth)
     in_flight = []
     groups = []
     next_uop = 0
@@ -426,7 +306,7 @@ def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
                 for w in range(0, len(uop.elements), 8):
                     groups.append((uop, uop.elements[w:w + 8], cycle + 2 + w // 8))
 
-        # the group handed over at the end of this cycle
+        # the group handed over at the end of this cycle, seen in the next
         ready = len(unit.rows) < QUEUE_DEPTH or unit.head_done
         group = None
         if groups and groups[0][2] <= cycle and ready:
@@ -438,13 +318,9 @@ def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
             sequence += 1
 
         grants = unit.pick(cycle)
-        chosen = unit.select(cycle, group)
 
         # edge at the end of the cycle
-        unit.granted_q = unit.apply(cycle, grants)
-        unit.stage_q = chosen
-        unit.lane_order = unit.lane_order_next
-        unit.asked_q = unit.asked_next
+        unit.apply(cycle, grants)
         if unit.head_done:
             unit.rows.pop(0)
         if group is not None:
@@ -452,15 +328,14 @@ def run(uops, depth, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
         unit.head_done = bool(unit.rows) and unit.row_done(unit.rows[0])
 
         cycle += 1
-        if (next_uop == len(uops) and not groups and not unit.rows
-                and not any(unit.address) and not any(unit.stage_q)):
+        if next_uop == len(uops) and not groups and not unit.rows and not any(unit.address):
             break
     return unit
 
 
-def simulate(name, depth, seed, count, candidates=CANDIDATES, address_depth=ADDRESS_DEPTH):
+def simulate(name, depth, seed, count, address_depth=ADDRESS_DEPTH):
     rng = random.Random(seed)
-    unit = run(workload(name, count, rng), depth, candidates, address_depth)
+    unit = run(workload(name, count, rng), depth, address_depth)
     done = unit.completions
     low, high = len(done) // 10, len(done) * 9 // 10
     return (high - low) / (done[high] - done[low])
@@ -479,8 +354,6 @@ def main():
         description="Listed elements per cycle of the dispatch unit, in steady state.")
     parser.add_argument("--depth", type=int, choices=range(3, 9),
                         help="collector depth (default: 3 to 8)")
-    parser.add_argument("--candidates", type=int, default=CANDIDATES,
-                        help="stage-1 candidates per lane")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--uops", type=int, default=200,
                         help="micro-ops per run")
@@ -499,7 +372,7 @@ def main():
     for name, title in workloads:
         figures = []
         for depth in depths:
-            runs = [simulate(name, depth, args.seed + n, args.uops, args.candidates)
+            runs = [simulate(name, depth, args.seed + n, args.uops)
                     for n in range(args.runs)]
             figures.append(statistics.mean(runs))
         print("%-36s" % title + "".join("  %7.2f" % f for f in figures))
