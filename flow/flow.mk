@@ -33,7 +33,10 @@ $(PART)/5_1_global_route.odb: $(PART)/4_cts.odb flow/common/5_1_global_route.tcl
 $(PART)/5_2_detail_route.odb: $(PART)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
 	$(call layout,$(part_settings),flow/common/5_2_detail_route.tcl,$(PART)/5_2_detail_route.log)
 
-$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v &: $(PART)/5_2_detail_route.odb flow/common/6_final.tcl
+$(PART)/5_3_eco.odb: $(PART)/5_2_detail_route.odb flow/common/5_3_eco.tcl
+	$(call layout,$(part_settings),flow/common/5_3_eco.tcl,$(PART)/5_3_eco.log)
+
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v &: $(PART)/5_3_eco.odb flow/common/6_final.tcl
 	$(call layout,$(part_settings),flow/common/6_final.tcl,$(PART)/6_final.log)
 
 # the GDS merge; the banks have no layout and stay black boxes
@@ -73,7 +76,10 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/common/5_1_global_route.tcl
 $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow/common/5_2_detail_route.tcl
 	$(call layout,$(top_settings),flow/common/5_2_detail_route.tcl,$(TOP)/5_2_detail_route.log)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_detail_route.odb flow/common/6_final.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow/common/5_3_eco.tcl
+	$(call layout,$(top_settings),flow/common/5_3_eco.tcl,$(TOP)/5_3_eco.log)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_3_eco.odb flow/common/6_final.tcl
 	$(call layout,$(top_settings),flow/common/6_final.tcl,$(TOP)/6_final.log)
 
 # the partitions' own GDS goes in whole

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 
 read_physical
-load_stage 5_2_detail_route {slow typical fast} 1
+load_stage 5_3_eco {slow typical fast} 1
 
 # Fill every row. Plain fillers only: decaps placed after routing can break
 # spacing to the wires.
@@ -15,8 +15,10 @@ check_supplies
 save_stage 6_final
 write_views 6_final
 
+# Timing sees the extracted wires only once they are read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_stage 6_final
 report_clock_skew -digits 1 > $build/reports/6_final_clock.rpt
 report_clock_latency -digits 1 >> $build/reports/6_final_clock.rpt

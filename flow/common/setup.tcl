@@ -160,6 +160,8 @@ proc write_views {stage} {
 proc tool_options {step} {
   return {}
 }
+proc tool_step {step} {
+}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -14,6 +14,8 @@ read_physical
 load_stage $source [list $corner] [expr {![string match {[23]_*} $source]}]
 if {[string match {[67]_*} $source]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_abstract_$corner.spef
+  read_spef $build/7_abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }
