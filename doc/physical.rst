@@ -27,8 +27,9 @@ pitch). The pins are ordered from north to south to follow the data: banks
 scan at mid-height, then lane 1 and banks 2 and 3.
 
 The core is sized from the synthesized netlist so that cells, taps and
-macros fill 54% of it once routed. Placement is started at about 49%,
-because taps, the clock tree, port buffers and repair add 5 to 10 points.
+macros fill 54% of it once routed. The core is drawn for 51% of the
+netlist's cells and macros, because taps, port buffers, the clock tree and
+repair add about 3 points.
 
 The partition routes on M1 to M6. Three horizontal M6 bands are kept free of
 its signal wires, each a ninth of the height and centred at a sixth, a half

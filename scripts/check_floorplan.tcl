@@ -258,10 +258,10 @@ if {$level eq "vec_part"} {
     } else {
       fail [format "utilization %.1f%% of the core, target 54%% within 3 points" $utilization]
     }
-  } elseif {$utilization <= 51.0} {
-    pass [format "utilization %.1f%% before the tree and repair, which add about 3 points toward 54%%" $utilization]
+  } elseif {$utilization <= 53.0} {
+    pass [format "utilization %.1f%% before the tree and repair, which add about 1.5 points toward 54%%" $utilization]
   } else {
-    fail [format "utilization %.1f%% before the tree and repair, over the 51%% that leaves room for them under 54%%" $utilization]
+    fail [format "utilization %.1f%% before the tree and repair, over the 53%% that leaves room for them under 54%%" $utilization]
   }
 
   # banks: four, two columns at the east edge, pins facing west

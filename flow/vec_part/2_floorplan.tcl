@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + [scan_swap_area]}]
 
-# Size the core for 49% of cells and macros before taps, tree and repair.
-# These added 3 to 4 points on the first routed runs, which brings the
-# routed partition to 54%.
-set placed_utilization 0.49
+# Size the core for 51% of cells and macros before taps, tree and repair.
+# These added about 3 points on the routed partition at a collector depth of
+# 8, which brings it to 54%.
+set placed_utilization 0.51
 set margin 0.54
 set core_area [expr {($cell_area + $macro_area) / $placed_utilization}]
 set height [partition_height [expr {$core_area * 1.02}]]
