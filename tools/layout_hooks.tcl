@@ -10,3 +10,12 @@ proc tool_options {step} {
     }
   }
 }
+
+# Steps of the router's own, run after the flow's step of that name.
+proc tool_step {step} {
+  switch $step {
+    detail_route {
+      check_wiring
+    }
+  }
+}
