@@ -2,39 +2,43 @@ package vec_arb_pkg;
 
   import vec_pkg::*;
 
-  // candidates each lane hands from selection to the pick
-  localparam int CANDIDATES = WINDOW;
-  localparam int ADDRESS_CANDIDATES = 2;
   localparam int ADDRESS_DEPTH = 4;
   localparam int ROWS = QUEUE_DEPTH;
 
-  // a candidate offers at most two operands, one for each operand port
+  // one read a lane offers on one of its operand ports
   typedef struct packed {
-    logic                       valid;
-    logic                       source;
-    logic                       index;
-    logic [2:0]                 pointer;
-    logic [2:0]                 remaining;
-    logic [1:0]                 offered;
-    logic [1:0][1:0]            operand;
-    logic [1:0]                 no_bank;
-    logic [1:0][3:0]            bank;
-    logic [1:0][4:0]            vreg;
-    logic [1:0]                 word_low;
-    logic                       high;
-    logic                       needs_entry;
-    logic [COLLECTOR_DEPTH-1:0] entry;
-    logic [3:0]                 dest;
-    logic [SLOT_BITS-1:0]       slot;
-    logic [6:0]                 target;
-    logic [CANDIDATES-1:0]      same;
-  } candidate_t;
+    logic       valid;
+    logic       scalar;
+    logic [3:0] bank;
+    logic [2:0] operand;
+    logic [6:0] word;
+    logic       high;
+  } read_t;
 
-  // what a lane was granted of each candidate
+  // a lane's offer: X on port 0 and, when X has two reads, port 1; Y on
+  // port 1 otherwise
   typedef struct packed {
-    logic [2:0] operands;
-    logic       complete;
-  } taken_t;
+    read_t [1:0]                reads;
+    logic                       second_y;
+    logic [3:0]                 age;
+    logic                       x_complete;
+    logic [3:0]                 x_dest;
+    logic                       x_source;
+    logic                       x_index;
+    logic                       x_inplace;
+    logic [ROWS-1:0]            x_row;
+    logic [ADDRESS_DEPTH-1:0]   x_address;
+    logic                       x_needs_entry;
+    logic [COLLECTOR_DEPTH-1:0] x_entry;
+    logic [SLOT_BITS-1:0]       x_slot;
+    logic [6:0]                 x_target;
+    logic [ROWS-1:0]            y_row;
+    logic                       y_index;
+    logic                       y_needs_entry;
+    logic [COLLECTOR_DEPTH-1:0] y_entry;
+    logic [SLOT_BITS-1:0]       y_slot;
+    logic [6:0]                 y_target;
+  } offer_t;
 
   // one operand grant on an operand port
   typedef struct packed {

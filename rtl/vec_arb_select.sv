@@ -2,310 +2,291 @@ module vec_arb_select
   import vec_pkg::*;
   import vec_arb_pkg::*;
 (
-  // this lane's cells of the request queue, oldest row first
-  input  logic [ROWS-1:0][2:0]                   pending,
-  input  logic [ROWS-1:0]                        started,
-  input  logic [ROWS-1:0][6:0]                   element,
-  input  logic [ROWS-1:0][COLLECTOR_DEPTH-1:0]   entry,
-  input  logic [ROWS-1:0][SLOT_BITS-1:0]         row_slot,
-  input  logic [ROWS-1:0]                        row_index,
-  input  logic [ROWS-1:0][2:0]                   row_no_bank,
-  input  logic [ROWS-1:0][2:0]                   row_inplace,
-  input  logic [ROWS-1:0][2:0][4:0]              row_registers,
-  input  logic [ROWS-1:0][4:0]                   row_vd,
-  input  logic [$clog2(ROWS+1)-1:0]              count,
-  input  logic                                   shift,
+  // this lane's cells, oldest row first
+  input  logic [ROWS-1:0][2:0]                    pending,
+  input  logic [ROWS-1:0]                         started,
+  input  logic [ROWS-1:0][6:0]                    element,
+  input  logic [ROWS-1:0][COLLECTOR_DEPTH-1:0]    entry,
+  input  logic [ROWS-1:0][SLOT_BITS-1:0]          row_slot,
+  input  logic [ROWS-1:0]                         row_index,
+  input  logic [ROWS-1:0][2:0]                    row_no_bank,
+  input  logic [ROWS-1:0][2:0]                    row_inplace,
+  input  logic [ROWS-1:0][2:0][4:0]               row_registers,
+  input  logic [ROWS-1:0][4:0]                    row_vd,
 
-  // the group handed over at the coming edge
-  input  logic                                   group_valid,
-  input  logic [2:0]                             group_operands,
-  input  logic [6:0]                             group_element,
-  input  logic [SLOT_BITS-1:0]                   group_slot,
-  input  logic                                   group_index,
-  input  logic [2:0]                             group_no_bank,
-  input  logic [2:0]                             group_inplace,
-  input  logic [2:0][4:0]                        group_registers,
-  input  logic [4:0]                             group_vd,
-
-  // this lane's address unit entries and the index elements landing now
-  input  logic [ADDRESS_DEPTH-1:0]               waiting,
+  // this lane's address unit
+  input  logic [ADDRESS_DEPTH-1:0]                waiting,
   input  logic [ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older,
   input  logic [ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] address_slot,
-  input  logic [ADDRESS_DEPTH-1:0][6:0]          address_element,
-  input  logic [ADDRESS_DEPTH-1:0][6:0]          address_index,
-  input  logic [1:0]                             land,
-  input  logic [1:0][1:0]                        land_entry,
-  input  logic [1:0][6:0]                        land_index,
+  input  logic [ADDRESS_DEPTH-1:0][6:0]           address_element,
+  input  logic [ADDRESS_DEPTH-1:0][6:0]           address_index,
+  input  logic [2:0]                              free_addresses,
 
-  // operand registers of each in-flight slot
-  input  logic [SLOTS-1:0]                       slot_scatter,
-  input  logic [SLOTS-1:0][4:0]                  slot_vs1,
-  input  logic [SLOTS-1:0][4:0]                  slot_vd,
+  input  logic [SLOTS-1:0]                        slot_scatter,
+  input  logic [SLOTS-1:0][4:0]                   slot_vs1,
+  input  logic [SLOTS-1:0][4:0]                   slot_vd,
 
-  // banks with an in-place write on the edge that samples a read granted next
-  input  logic [BANKS-1:0]                       inplace_writes,
+  // banks whose in-place write lands on the edge that samples a read granted now
+  input  logic [BANKS-1:0]                        inplace_writes,
 
-  // candidates now in the pick, to mark the same element in the new ones
-  input  candidate_t [CANDIDATES-1:0]            current,
+  // collector copy
+  input  logic [3:0]                              free_entries,
+  input  logic [COLLECTOR_DEPTH-1:0]              first_free,
+  input  logic [COLLECTOR_DEPTH-1:0]              second_free,
 
-  output candidate_t [CANDIDATES-1:0]            chosen,
-  output logic [3:0]                             first_age
+  output offer_t                                  offer
 );
 
-  localparam int SOURCES = ADDRESS_DEPTH + 2;
-  localparam int CELLS = ROWS + 1;
-
-  // address unit sources: waiting entries by age, then the landing ones
-  logic [SOURCES-1:0]                    source_valid;
-  logic [SOURCES-1:0][2:0]               source_rank;
-  logic [SOURCES-1:0][1:0]               source_entry;
-  logic [SOURCES-1:0][SLOT_BITS-1:0]     source_slot;
-  logic [SOURCES-1:0][6:0]               source_element;
-  logic [SOURCES-1:0][6:0]               source_index;
+  // oldest and second oldest cells with reads left
+  logic [ROWS-1:0] live;
+  logic [ROWS-1:0] first_row;
+  logic [ROWS-1:0] second_row;
 
   always_comb begin
-    logic [2:0] waiting_count;
-    waiting_count = '0;
-    for (int a = 0; a < ADDRESS_DEPTH; a++) begin
-      source_valid[a] = waiting[a];
-      source_rank[a] = '0;
-      for (int b = 0; b < ADDRESS_DEPTH; b++)
-        source_rank[a] = source_rank[a] + 3'(waiting[b] & older[a][b]);
-      source_entry[a] = 2'(a);
-      source_slot[a] = address_slot[a];
-      source_element[a] = address_element[a];
-      source_index[a] = address_index[a];
-      waiting_count = waiting_count + 3'(waiting[a]);
-    end
-    for (int q = 0; q < 2; q++) begin
-      source_valid[ADDRESS_DEPTH+q] = land[q];
-      source_rank[ADDRESS_DEPTH+q] = waiting_count + 3'(q == 1 && land[0]);
-      source_entry[ADDRESS_DEPTH+q] = land_entry[q];
-      source_slot[ADDRESS_DEPTH+q] = address_slot[land_entry[q]];
-      source_element[ADDRESS_DEPTH+q] = address_element[land_entry[q]];
-      source_index[ADDRESS_DEPTH+q] = land_index[q];
-    end
-  end
-
-  logic [2:0] sources_taken;
-
-  always_comb begin
-    sources_taken = '0;
-    for (int s = 0; s < SOURCES; s++)
-      sources_taken = sources_taken + 3'(source_valid[s] && source_rank[s] < 3'(ADDRESS_CANDIDATES));
-  end
-
-  // queue cells by age, then the incoming group
-  logic [CELLS-1:0]                        cell_valid;
-  logic [CELLS-1:0][3:0]                   cell_rank;
-  logic [CELLS-1:0][2:0]                   cell_pending;
-  logic [CELLS-1:0]                        cell_started;
-  logic [CELLS-1:0][6:0]                   cell_element;
-  logic [CELLS-1:0][COLLECTOR_DEPTH-1:0]   cell_entry;
-  logic [CELLS-1:0][SLOT_BITS-1:0]         cell_slot;
-  logic [CELLS-1:0]                        cell_index;
-  logic [CELLS-1:0][2:0]                   cell_no_bank;
-  logic [CELLS-1:0][2:0]                   cell_inplace;
-  logic [CELLS-1:0][2:0][4:0]              cell_registers;
-  logic [CELLS-1:0][4:0]                   cell_vd;
-  logic [CELLS-1:0][2:0]                   cell_pointer;
-  logic [2:0]                              group_row;
-
-  // rows move down at the coming edge when the head row leaves
-  assign group_row = 3'(count - 4'(shift));
-
-  always_comb begin
-    logic [3:0] older_cells;
-    older_cells = 4'(sources_taken);
+    logic [1:0] seen;
+    seen = '0;
     for (int r = 0; r < ROWS; r++) begin
-      cell_valid[r] = |pending[r];
-      cell_rank[r] = older_cells;
-      older_cells = older_cells + 4'(cell_valid[r]);
-      cell_pending[r] = pending[r];
-      cell_started[r] = started[r];
-      cell_element[r] = element[r];
-      cell_entry[r] = entry[r];
-      cell_slot[r] = row_slot[r];
-      cell_index[r] = row_index[r];
-      cell_no_bank[r] = row_no_bank[r];
-      cell_inplace[r] = row_inplace[r];
-      cell_registers[r] = row_registers[r];
-      cell_vd[r] = row_vd[r];
-      cell_pointer[r] = 3'(r) - 3'(shift);
+      live[r] = |pending[r];
+      first_row[r] = live[r] & (seen == 2'd0);
+      second_row[r] = live[r] & (seen == 2'd1);
+      if (live[r] && seen != 2'd2)
+        seen = seen + 2'd1;
     end
-    cell_valid[ROWS] = group_valid & |group_operands;
-    cell_rank[ROWS] = older_cells;
-    cell_pending[ROWS] = group_operands;
-    cell_started[ROWS] = 1'b0;
-    cell_element[ROWS] = group_element;
-    cell_entry[ROWS] = '0;
-    cell_slot[ROWS] = group_slot;
-    cell_index[ROWS] = group_index;
-    cell_no_bank[ROWS] = group_no_bank;
-    cell_inplace[ROWS] = group_inplace;
-    cell_registers[ROWS] = group_registers;
-    cell_vd[ROWS] = group_vd;
-    cell_pointer[ROWS] = group_row;
   end
 
-  // candidate j takes the source or the cell of rank j
+  // oldest waiting address entry
+  logic [ADDRESS_DEPTH-1:0] head;
+  logic                     head_valid;
+
   always_comb begin
-    for (int j = 0; j < CANDIDATES; j++) begin
-      candidate_t c;
-      logic [SOURCES-1:0] source_hit;
-      logic [CELLS-1:0] cell_hit;
-      logic [1:0] entry_id;
-      logic [SLOT_BITS-1:0] owner;
-      logic [6:0] number;
-      logic [6:0] value;
-      logic [2:0] cell_pending_j;
-      logic cell_started_j;
-      logic [6:0] cell_element_j;
-      logic [COLLECTOR_DEPTH-1:0] cell_entry_j;
-      logic [SLOT_BITS-1:0] cell_slot_j;
-      logic cell_index_j;
-      logic [2:0] cell_no_bank_j;
-      logic [2:0] cell_inplace_j;
-      logic [2:0][4:0] cell_registers_j;
-      logic [3:0] cell_vd_j;
-      logic [2:0] cell_pointer_j;
-      logic [2:0] row_j;
-      logic in_queue;
-      logic [2:0] rest;
-      logic [2:0] usable;
-      logic [1:0][1:0] operand;
-      logic [1:0] offered;
-      logic [2:0][3:0] bank;
-      logic scatter;
-      logic [4:0] vs1;
-      logic [3:0] vd;
-      logic [6:0] read_element;
-      logic [6:0] target;
+    for (int a = 0; a < ADDRESS_DEPTH; a++)
+      head[a] = waiting[a] & ~|(waiting & older[a]);
+    head_valid = |waiting;
+  end
 
-      for (int x = 0; x < SOURCES; x++)
-        source_hit[x] = source_valid[x] & (source_rank[x] == 3'(j));
-      for (int r = 0; r < CELLS; r++)
-        cell_hit[r] = cell_valid[r] & (cell_rank[r] == 4'(j));
+  // fields of one cell by one-hot row select
+  typedef struct packed {
+    logic                       valid;
+    logic [2:0]                 pending;
+    logic                       started;
+    logic [6:0]                 element;
+    logic [COLLECTOR_DEPTH-1:0] entry;
+    logic [SLOT_BITS-1:0]       slot;
+    logic                       index;
+    logic [2:0]                 no_bank;
+    logic [2:0]                 inplace;
+    logic [2:0][4:0]            registers;
+    logic [3:0]                 vd;
+  } cell_t;
 
-      // sources and cells by one-hot select
-      entry_id = '0;
-      owner = '0;
-      number = '0;
-      value = '0;
-      for (int x = 0; x < SOURCES; x++)
-        if (source_hit[x]) begin
-          entry_id = entry_id | source_entry[x];
-          owner = owner | source_slot[x];
-          number = number | source_element[x];
-          value = value | source_index[x];
-        end
-      cell_pending_j = '0;
-      cell_started_j = 1'b0;
-      cell_element_j = '0;
-      cell_entry_j = '0;
-      cell_slot_j = '0;
-      cell_index_j = 1'b0;
-      cell_no_bank_j = '0;
-      cell_inplace_j = '0;
-      cell_registers_j = '0;
-      cell_vd_j = '0;
-      cell_pointer_j = '0;
-      row_j = '0;
-      in_queue = 1'b0;
-      for (int r = 0; r < CELLS; r++)
-        if (cell_hit[r]) begin
-          cell_pending_j = cell_pending_j | cell_pending[r];
-          cell_started_j = cell_started_j | cell_started[r];
-          cell_element_j = cell_element_j | cell_element[r];
-          cell_entry_j = cell_entry_j | cell_entry[r];
-          cell_slot_j = cell_slot_j | cell_slot[r];
-          cell_index_j = cell_index_j | cell_index[r];
-          cell_no_bank_j = cell_no_bank_j | cell_no_bank[r];
-          cell_inplace_j = cell_inplace_j | cell_inplace[r];
-          cell_registers_j = cell_registers_j | cell_registers[r];
-          cell_vd_j = cell_vd_j | cell_vd[r][3:0];
-          cell_pointer_j = cell_pointer_j | cell_pointer[r];
-          if (r < ROWS) begin
-            row_j = row_j | 3'(r);
-            in_queue = 1'b1;
-          end
-        end
-
-      // a gather reads vs1[index] into element e, a scatter vs1[e] into index
-      scatter = slot_scatter[owner];
-      vs1 = slot_vs1[owner];
-      vd = slot_vd[owner][3:0];
-      read_element = scatter ? number : value;
-      target = scatter ? value : number;
-      for (int k = 0; k < 3; k++)
-        bank[k] = cell_element_j[3:0] + cell_registers_j[k][3:0];
-
-      // reads that would meet an in-place write wait, and two operands in
-      // one bank go in turn
-      for (int k = 0; k < 3; k++)
-        usable[k] = cell_pending_j[k] & ~(cell_inplace_j[k] & ~cell_no_bank_j[k] & inplace_writes[bank[k]]);
-      offered[0] = |usable;
-      operand[0] = usable[0] ? 2'd0 : (usable[1] ? 2'd1 : 2'd2);
-      rest = usable & ~(3'(1) << operand[0]);
-      offered[1] = |rest;
-      operand[1] = rest[1] ? 2'd1 : 2'd2;
-      if (offered[1] && !cell_no_bank_j[operand[0]] && !cell_no_bank_j[operand[1]]
-          && bank[operand[0]] == bank[operand[1]])
-        offered[1] = 1'b0;
-
-      c = '0;
-      if (source_hit != '0) begin
-        for (int k = 0; k < CANDIDATES; k++)
-          c.same[k] = current[k].valid & current[k].source & (current[k].pointer == 3'(entry_id));
+  function automatic cell_t pick_cell(logic [ROWS-1:0] row);
+    cell_t c;
+    c = '0;
+    for (int r = 0; r < ROWS; r++)
+      if (row[r]) begin
         c.valid = 1'b1;
-        c.source = 1'b1;
-        c.pointer = 3'(entry_id);
-        c.remaining = 3'b001;
-        c.offered = 2'b01;
-        c.bank[0] = read_element[3:0] + vs1[3:0];
-        c.vreg[0] = vs1;
-        c.word_low = read_element[5:4];
-        c.high = read_element[6];
-        c.needs_entry = 1'b1;
-        c.dest = target[3:0] + vd;
-        c.slot = owner;
-        c.target = target;
-      end else if (cell_hit != '0) begin
-        // the same element may have been granted in the pick of this
-        // cycle; the incoming group is new to it
-        for (int k = 0; k < CANDIDATES; k++)
-          c.same[k] = in_queue & current[k].valid & ~current[k].source & (current[k].pointer == row_j);
-        c.valid = |offered;
-        c.index = cell_index_j;
-        c.pointer = cell_pointer_j;
-        c.remaining = cell_pending_j;
-        c.offered = offered;
-        c.operand = operand;
-        for (int p = 0; p < 2; p++) begin
-          c.no_bank[p] = cell_no_bank_j[operand[p]];
-          c.bank[p] = bank[operand[p]];
-          c.vreg[p] = cell_registers_j[operand[p]];
-        end
-        c.word_low = cell_element_j[5:4];
-        c.high = cell_element_j[6];
-        c.needs_entry = ~cell_index_j & ~cell_started_j;
-        c.entry = cell_entry_j;
-        c.dest = cell_element_j[3:0] + cell_vd_j;
-        c.slot = cell_slot_j;
-        c.target = cell_element_j;
+        c.pending = c.pending | pending[r];
+        c.started = c.started | started[r];
+        c.element = c.element | element[r];
+        c.entry = c.entry | entry[r];
+        c.slot = c.slot | row_slot[r];
+        c.index = c.index | row_index[r];
+        c.no_bank = c.no_bank | row_no_bank[r];
+        c.inplace = c.inplace | row_inplace[r];
+        c.registers = c.registers | row_registers[r];
+        c.vd = c.vd | row_vd[r][3:0];
       end
-      chosen[j] = c;
+    return c;
+  endfunction
+
+  logic [ROWS-1:0] x_row;
+  logic [ROWS-1:0] y_row;
+  cell_t           x_cell;
+  cell_t           y_cell;
+
+  assign x_row = head_valid ? '0 : first_row;
+  assign y_row = head_valid ? first_row : second_row;
+  assign x_cell = pick_cell(x_row);
+  assign y_cell = pick_cell(y_row);
+
+  // banks of a cell's operands, and the reads an in-place write holds back
+  logic [2:0][3:0] x_bank;
+  logic [2:0][3:0] y_bank;
+  logic [2:0]      x_blocked;
+  logic [2:0]      y_blocked;
+
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      x_bank[k] = x_cell.element[3:0] + x_cell.registers[k][3:0];
+      y_bank[k] = y_cell.element[3:0] + y_cell.registers[k][3:0];
+      x_blocked[k] = x_cell.inplace[k] & ~x_cell.no_bank[k] & inplace_writes[x_bank[k]];
+      y_blocked[k] = y_cell.inplace[k] & ~y_cell.no_bank[k] & inplace_writes[y_bank[k]];
     end
+
+  // address-unit head: a gather reads vs1[index] into element e, a scatter
+  // vs1[e] into element index
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [6:0]           head_element;
+  logic [6:0]           head_index;
+  logic [1:0]           head_entry;
+
+  always_comb begin
+    head_slot = '0;
+    head_element = '0;
+    head_index = '0;
+    head_entry = '0;
+    for (int a = 0; a < ADDRESS_DEPTH; a++)
+      if (head[a]) begin
+        head_slot = head_slot | address_slot[a];
+        head_element = head_element | address_element[a];
+        head_index = head_index | address_index[a];
+        head_entry = head_entry | 2'(a);
+      end
   end
 
-  // age of the first candidate orders the lanes in the pick
+  logic       head_scatter;
+  logic [4:0] head_vs1;
+  logic [3:0] head_vd;
+  logic [6:0] head_read;
+  logic [6:0] head_target;
+
+  assign head_scatter = slot_scatter[head_slot];
+  assign head_vs1 = slot_vs1[head_slot];
+  assign head_vd = slot_vd[head_slot][3:0];
+  assign head_read = head_scatter ? head_element : head_index;
+  assign head_target = head_scatter ? head_index : head_element;
+
+  // X from a cell: its lowest two reads left, less any held back, and only
+  // the first of two in one bank
+  logic [2:0] x_lowest;
+  logic [2:0] x_offered;
+  logic [2:0] x_low_read;
+  logic [2:0] x_high_read;
+  logic       x_same_bank;
+
   always_comb begin
-    if (!chosen[0].valid)
-      first_age = 4'hf;
-    else if (chosen[0].source)
-      first_age = 4'h0;
+    x_lowest = x_cell.pending;
+    if (&x_cell.pending)
+      x_lowest = 3'b011;
+    x_offered = x_lowest & ~x_blocked;
+    x_low_read = x_offered & (~x_offered + 3'd1);
+    x_high_read = x_offered & ~x_low_read;
+    x_same_bank = (x_high_read != '0) & ~|(x_offered & x_cell.no_bank)
+                & (x_bank[x_low_read[0] ? 0 : 1] == x_bank[x_high_read[2] ? 2 : 1]);
+    if (x_same_bank)
+      x_high_read = '0;
+  end
+
+  // copy and address unit room, from the registered counts
+  logic entry_one;
+  logic entry_two;
+  logic address_one;
+  logic address_two;
+
+  assign entry_one = free_entries != '0;
+  assign entry_two = free_entries > 4'd1;
+  assign address_one = free_addresses != '0;
+  assign address_two = free_addresses > 3'd1;
+
+  logic x_needs_entry;
+  logic x_allowed;
+  logic x_index;
+
+  assign x_index = ~head_valid & x_cell.index;
+  assign x_needs_entry = head_valid | (x_cell.valid & ~x_cell.index & ~x_cell.started);
+  assign x_allowed = x_index ? address_one : (~x_needs_entry | entry_one);
+
+  function automatic read_t cell_read(cell_t c, logic [2:0][3:0] bank, logic [2:0] operand);
+    read_t r;
+    int k;
+    k = operand[0] ? 0 : (operand[1] ? 1 : 2);
+    r.valid = operand != '0;
+    r.scalar = c.no_bank[k];
+    r.bank = bank[k];
+    r.operand = operand;
+    r.word = {c.registers[k], c.element[5:4]};
+    r.high = c.element[6];
+    return r;
+  endfunction
+
+  read_t x_first;
+  read_t x_second;
+
+  always_comb begin
+    if (head_valid) begin
+      x_first.valid = 1'b1;
+      x_first.scalar = 1'b0;
+      x_first.bank = head_read[3:0] + head_vs1[3:0];
+      x_first.operand = 3'b001;
+      x_first.word = {head_vs1, head_read[5:4]};
+      x_first.high = head_read[6];
+      x_second = '0;
+    end else begin
+      x_first = cell_read(x_cell, x_bank, x_low_read);
+      x_second = cell_read(x_cell, x_bank, x_high_read);
+    end
+    x_first.valid = x_first.valid & x_allowed;
+    x_second.valid = x_second.valid & x_allowed;
+  end
+
+  // Y: the next cell's first read, never one that completes its element
+  logic  y_needs_entry;
+  logic  y_allowed;
+  logic  y_single;
+  logic [2:0] y_operand;
+  read_t y_read;
+
+  always_comb begin
+    y_operand = y_cell.pending & (~y_cell.pending + 3'd1);
+    y_single = y_operand == y_cell.pending;
+    y_needs_entry = ~y_cell.index & ~y_cell.started;
+    if (y_cell.index)
+      y_allowed = x_index & x_first.valid ? address_two : address_one;
+    else if (y_needs_entry)
+      y_allowed = x_needs_entry & x_first.valid ? entry_two : entry_one;
     else
-      first_age = 4'(chosen[0].pointer) + 4'(shift) + 4'h1;
+      y_allowed = 1'b1;
+    y_read = cell_read(y_cell, y_bank, y_operand);
+    y_read.valid = y_read.valid & ~(y_single & ~y_cell.index) & y_allowed
+                 & ~|(y_operand & y_blocked) & ~x_second.valid;
+  end
+
+  // lane order key: address-unit heads first, then the row of X
+  logic [3:0] age;
+
+  always_comb begin
+    age = 4'hf;
+    if (head_valid)
+      age = 4'h0;
+    else
+      for (int r = 0; r < ROWS; r++)
+        if (x_row[r])
+          age = 4'(r + 1);
+  end
+
+  always_comb begin
+    offer = '0;
+    offer.reads[0] = x_first;
+    offer.reads[1] = x_second.valid ? x_second : y_read;
+    offer.second_y = ~x_second.valid;
+    offer.age = age;
+    offer.x_complete = x_first.valid & (head_valid | (~x_cell.index & ((x_low_read | x_high_read) == x_cell.pending)));
+    offer.x_dest = head_valid ? head_target[3:0] + head_vd : x_cell.element[3:0] + x_cell.vd;
+    offer.x_source = head_valid;
+    offer.x_index = x_index;
+    offer.x_inplace = ~head_valid & (x_cell.inplace != '0);
+    offer.x_row = x_row;
+    offer.x_address = head;
+    offer.x_needs_entry = x_needs_entry;
+    offer.x_entry = x_needs_entry ? first_free : x_cell.entry;
+    offer.x_slot = head_valid ? head_slot : x_cell.slot;
+    offer.x_target = head_valid ? head_target : x_cell.element;
+    offer.y_row = y_row;
+    offer.y_index = y_cell.index;
+    offer.y_needs_entry = y_needs_entry;
+    offer.y_entry = ~y_needs_entry ? y_cell.entry : (x_needs_entry & x_first.valid ? second_free : first_free);
+    offer.y_slot = y_cell.slot;
+    offer.y_target = y_cell.element;
   end
 
 endmodule

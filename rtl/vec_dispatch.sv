@@ -142,9 +142,6 @@ module vec_dispatch
   logic [ROWS-1:0][2:0]                            row_inplace;
   logic [ROWS-1:0][2:0][4:0]                       row_registers;
   logic [ROWS-1:0][4:0]                            row_vd;
-  logic [$clog2(ROWS+1)-1:0]                       queue_count;
-  logic                                            queue_shift;
-  logic                                            group_enter;
   logic [ROWS-1:0][LANES-1:0][2:0]                 queue_clear;
   logic [ROWS-1:0][LANES-1:0]                      queue_start;
   logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] queue_start_entry;
@@ -163,7 +160,6 @@ module vec_dispatch
     .group_registers (group_registers),
     .group_vd        (slot_vd[grp_slot]),
     .ready           (grp_ready),
-    .enter           (group_enter),
     .pending         (queue_pending),
     .started         (queue_started),
     .element         (queue_element),
@@ -174,8 +170,6 @@ module vec_dispatch
     .row_inplace     (row_inplace),
     .row_registers   (row_registers),
     .row_vd          (row_vd),
-    .count           (queue_count),
-    .shift           (queue_shift),
     .clear           (queue_clear),
     .start           (queue_start),
     .start_entry     (queue_start_entry)
@@ -291,13 +285,11 @@ module vec_dispatch
   );
 
   // arbiter
-  candidate_t [LANES-1:0][CANDIDATES-1:0] candidates;
-  taken_t [LANES-1:0][CANDIDATES-1:0]     taken;
-  taken_t [LANES-1:0][CANDIDATES-1:0]     last_taken;
+  offer_t [LANES-1:0]    offers;
+  logic [LANES-1:0][1:0] granted;
+  logic [LANES-1:0]      complete;
 
   vec_arbiter u_arbiter (
-    .clk             (clk),
-    .rst_n           (rst_n),
     .pending         (queue_pending),
     .started         (queue_started),
     .element         (queue_element),
@@ -308,156 +300,99 @@ module vec_dispatch
     .row_inplace     (row_inplace),
     .row_registers   (row_registers),
     .row_vd          (row_vd),
-    .count           (queue_count),
-    .shift           (queue_shift),
-    .group_valid     (group_enter),
-    .group_lanes     (grp_lane_valid),
-    .group_elements  (group_elements),
-    .group_slot      (grp_slot),
-    .group_index     (group_index),
-    .group_operands  (group_operands),
-    .group_no_bank   (group_no_bank),
-    .group_inplace   (group_inplace),
-    .group_registers (group_registers),
-    .group_vd        (slot_vd[grp_slot]),
     .waiting         (address_waiting),
     .older           (address_older),
     .address_slot    (address_slot),
     .address_element (address_element),
     .address_index   (address_index),
-    .land            (land),
-    .land_entry      (land_entry),
-    .land_index      (land_index),
     .free_addresses  (free_addresses),
     .slot_scatter    (slot_scatter),
     .slot_vs1        (slot_vs1),
     .slot_vd         (slot_vd),
     .inplace_writes  (inplace_writes),
     .free_entries    (free_entries),
+    .first_free      (first_free),
+    .second_free     (second_free),
     .store_banks     (store_banks),
     .load_banks      (load_banks),
-    .candidates      (candidates),
-    .taken           (taken),
-    .last_taken      (last_taken)
+    .offers          (offers),
+    .granted         (granted),
+    .complete        (complete)
   );
 
-  // collector entries of the candidates: kept from the queue, inherited
-  // from a grant of the last cycle, or new from the copy
-  logic [LANES-1:0][CANDIDATES-1:0][COLLECTOR_DEPTH-1:0] used_entry_q;
-  logic [LANES-1:0][CANDIDATES-1:0][COLLECTOR_DEPTH-1:0] used_entry;
-  logic [LANES-1:0][CANDIDATES-1:0]                      first_grant;
-  logic [LANES-1:0][CANDIDATES-1:0][1:0]                 positions;
+  // grants update the queue, the copy, the address unit and the in-place writes
+  logic [LANES-1:0] x_granted;
+  logic [LANES-1:0] y_granted;
 
-  always_comb begin
-    entry_take = '0;
-    entry_release = '0;
-    for (int l = 0; l < LANES; l++) begin
-      logic [1:0] starts;
-      starts = '0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        logic [COLLECTOR_DEPTH-1:0] inherited;
-        logic carried;
-        inherited = '0;
-        carried = 1'b0;
-        for (int k = 0; k < CANDIDATES; k++)
-          if (candidates[l][j].same[k] && last_taken[l][k].operands != '0) begin
-            inherited = inherited | used_entry_q[l][k];
-            carried = 1'b1;
-          end
-        for (int p = 0; p < 2; p++)
-          positions[l][j][p] = candidates[l][j].offered[p] & taken[l][j].operands[candidates[l][j].operand[p]];
-        first_grant[l][j] = candidates[l][j].needs_entry & ~carried & (taken[l][j].operands != '0);
-        if (!candidates[l][j].needs_entry)
-          used_entry[l][j] = candidates[l][j].entry;
-        else if (carried)
-          used_entry[l][j] = inherited;
-        else
-          used_entry[l][j] = (starts == 2'd0) ? first_free[l] : second_free[l];
-        if (first_grant[l][j]) begin
-          entry_take[l] = entry_take[l] | used_entry[l][j];
-          starts = starts + 2'd1;
-        end
-        if (taken[l][j].complete)
-          entry_release[l] = entry_release[l] | used_entry[l][j];
-      end
-    end
-  end
-
-  always_ff @(posedge clk)
-    used_entry_q <= used_entry;
-
-  // queue, address unit and write reservations follow the grants
   always_comb begin
     queue_clear = '0;
     queue_start = '0;
     queue_start_entry = '0;
+    entry_take = '0;
+    entry_release = '0;
     address_release = '0;
     inplace_reserve = '0;
-    for (int l = 0; l < LANES; l++)
-      for (int j = 0; j < CANDIDATES; j++) begin
-        if (candidates[l][j].source) begin
-          if (taken[l][j].complete)
-            address_release[l][candidates[l][j].pointer[1:0]] = 1'b1;
-        end else begin
-          queue_clear[candidates[l][j].pointer][l] = queue_clear[candidates[l][j].pointer][l] | taken[l][j].operands;
-          if (first_grant[l][j]) begin
-            queue_start[candidates[l][j].pointer][l] = 1'b1;
-            queue_start_entry[candidates[l][j].pointer][l] = used_entry[l][j];
-          end
-          if (taken[l][j].complete && row_inplace[candidates[l][j].pointer] != '0)
-            inplace_reserve[candidates[l][j].dest] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      offer_t o;
+      logic [2:0] x_operands;
+      o = offers[l];
+      x_granted[l] = granted[l][0] | (granted[l][1] & ~o.second_y);
+      y_granted[l] = granted[l][1] & o.second_y;
+      x_operands = (granted[l][0] ? o.reads[0].operand : 3'b000)
+                 | (granted[l][1] & ~o.second_y ? o.reads[1].operand : 3'b000);
+      for (int r = 0; r < ROWS; r++) begin
+        queue_clear[r][l] = (o.x_row[r] ? x_operands : 3'b000)
+                          | (o.y_row[r] & y_granted[l] ? o.reads[1].operand : 3'b000);
+        if (o.x_row[r] && o.x_needs_entry && x_granted[l]) begin
+          queue_start[r][l] = 1'b1;
+          queue_start_entry[r][l] = o.x_entry;
+        end
+        if (o.y_row[r] && o.y_needs_entry && y_granted[l]) begin
+          queue_start[r][l] = 1'b1;
+          queue_start_entry[r][l] = o.y_entry;
         end
       end
-  end
-
-  // operand ports: the lane's first taken read on port 0, the next on port 1
-  port_t [PORTS-1:0]            port_grant;
-  logic [PORTS-1:0][6:0]        port_word;
-  logic [PORTS-1:0]             port_high;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [2*CANDIDATES-1:0] granted;
-      logic [1:0][2*CANDIDATES-1:0] pick;
-      for (int j = 0; j < CANDIDATES; j++)
-        for (int p = 0; p < 2; p++)
-          granted[2*j+p] = positions[l][j][p];
-      for (int i = 0; i < 2 * CANDIDATES; i++) begin
-        logic [1:0] earlier;
-        earlier = '0;
-        for (int h = 0; h < i; h++)
-          earlier = (earlier == 2'd2) ? earlier : earlier + 2'(granted[h]);
-        pick[0][i] = granted[i] & (earlier == 2'd0);
-        pick[1][i] = granted[i] & (earlier == 2'd1);
-      end
-      for (int q = 0; q < 2; q++) begin
-        port_t g;
-        logic [6:0] word;
-        logic high;
-        g = '0;
-        word = '0;
-        high = 1'b0;
-        for (int j = 0; j < CANDIDATES; j++)
-          for (int p = 0; p < 2; p++)
-            if (pick[q][2*j+p]) begin
-              g.collect = g.collect | ~candidates[l][j].index;
-              g.land = g.land | candidates[l][j].index;
-              g.scalar = g.scalar | candidates[l][j].no_bank[p];
-              g.bank = g.bank | candidates[l][j].bank[p];
-              g.slot = g.slot | candidates[l][j].slot;
-              g.entry = g.entry | used_entry[l][j];
-              g.operand = g.operand | 3'(1 << candidates[l][j].operand[p]);
-              g.last = g.last | taken[l][j].complete;
-              g.target = g.target | candidates[l][j].target;
-              word = word | {candidates[l][j].vreg[p], candidates[l][j].word_low};
-              high = high | candidates[l][j].high;
-            end
-        port_grant[2*l+q] = g;
-        port_word[2*l+q] = word;
-        port_high[2*l+q] = high;
+      if (o.x_needs_entry && x_granted[l])
+        entry_take[l] = entry_take[l] | o.x_entry;
+      if (o.y_needs_entry && y_granted[l])
+        entry_take[l] = entry_take[l] | o.y_entry;
+      if (complete[l]) begin
+        entry_release[l] = o.x_entry;
+        if (o.x_source)
+          address_release[l] = o.x_address;
+        if (o.x_inplace)
+          inplace_reserve[o.x_dest] = 1'b1;
       end
     end
   end
+
+  // operand ports: X on port 0, and X's second read or Y on port 1
+  port_t [PORTS-1:0]     port_grant;
+  logic [PORTS-1:0][6:0] port_word;
+  logic [PORTS-1:0]      port_high;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      for (int q = 0; q < 2; q++) begin
+        offer_t o;
+        port_t g;
+        logic y;
+        o = offers[l];
+        y = (q == 1) & o.second_y;
+        g.collect = granted[l][q] & ~(y ? o.y_index : o.x_index);
+        g.land = granted[l][q] & (y ? o.y_index : o.x_index);
+        g.scalar = o.reads[q].scalar;
+        g.bank = o.reads[q].bank;
+        g.slot = y ? o.y_slot : o.x_slot;
+        g.entry = y ? o.y_entry : o.x_entry;
+        g.operand = o.reads[q].operand;
+        g.last = ~y & complete[l];
+        g.target = y ? o.y_target : o.x_target;
+        g.address = '0;
+        port_grant[2*l+q] = g;
+        port_word[2*l+q] = o.reads[q].word;
+        port_high[2*l+q] = o.reads[q].high;
+      end
 
   // index reads take address entries in port order
   always_comb

@@ -17,9 +17,8 @@ module vec_req_queue
   input  logic [2:0][4:0]                       group_registers,
   input  logic [4:0]                            group_vd,
   output logic                                  ready,
-  output logic                                  enter,
 
-  // rows as selection sees them, row r of lane l at [r][l]
+  // rows as the arbiter sees them, row r of lane l at [r][l]
   output logic [ROWS-1:0][LANES-1:0][2:0]       pending,
   output logic [ROWS-1:0][LANES-1:0]            started,
   output logic [ROWS-1:0][LANES-1:0][6:0]       element,
@@ -30,8 +29,6 @@ module vec_req_queue
   output logic [ROWS-1:0][2:0]                  row_inplace,
   output logic [ROWS-1:0][2:0][4:0]             row_registers,
   output logic [ROWS-1:0][4:0]                  row_vd,
-  output logic [$clog2(ROWS+1)-1:0]             count,
-  output logic                                  shift,
 
   // grants of this cycle, at the rows as they stand before the edge
   input  logic [ROWS-1:0][LANES-1:0][2:0]       clear,
@@ -53,6 +50,7 @@ module vec_req_queue
   logic [ROWS-1:0][4:0]                            vd_q;
   logic [COUNT_BITS-1:0]                           count_q;
   logic                                            head_done_q;
+  logic                                            enter;
 
   assign pending = pending_q;
   assign started = started_q;
@@ -64,8 +62,6 @@ module vec_req_queue
   assign row_inplace = inplace_q;
   assign row_registers = registers_q;
   assign row_vd = vd_q;
-  assign count = count_q;
-  assign shift = head_done_q;
 
   // the head row leaves one cycle after its last read is granted
   assign ready = (count_q < COUNT_BITS'(ROWS)) | head_done_q;

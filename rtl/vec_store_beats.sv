@@ -1,7 +1,7 @@
 module vec_store_beats
   import vec_pkg::*;
 #(
-  parameter int BUFFER = 4
+  parameter int BUFFER = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -8,13 +8,13 @@ module vec_write_slots
   input  logic [BANKS-1:0] reserve,
 
   // banks whose in-place write lands on the edge that samples a read
-  // selected now and granted in the next cycle
+  // granted now
   output logic [BANKS-1:0] inplace_writes
 );
 
   // a write reserved at cycle t lands at E(t+10), on the edge that samples a
-  // read selected at t+8
-  localparam int STAGES = WRITE_DISTANCE - 2;
+  // read granted at t+9
+  localparam int STAGES = WRITE_DISTANCE - 1;
 
   logic [STAGES-1:0][BANKS-1:0] stage_q;
 

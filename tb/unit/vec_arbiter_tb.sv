@@ -203,6 +203,9 @@ module vec_arbiter_tb;
         s = i;
     if (s < 0 || group_queue.size() > 2)
       return;
+    // nothing else issues until the first gather has been timed
+    if (latency_slot >= 0 && latency < 0)
+      return;
     used = registers_in_use();
     if ($countones(~used) < 4)
       return;
@@ -337,7 +340,7 @@ module vec_arbiter_tb;
     end
   endtask
 
-  // rules, checked on the pick's outcome every cycle
+  // rules, checked on the arbiter's outcome every cycle
   int errors;
   int reads;
   int completions;
@@ -346,6 +349,20 @@ module vec_arbiter_tb;
   logic [COLLECTOR_DEPTH-1:0] release_next [LANES];
   logic [BANKS-1:0] inplace_edge [0:15];
 
+  function automatic int row_of(logic [ROWS-1:0] rows);
+    int r;
+    r = -1;
+    for (int i = 0; i < ROWS; i++)
+      if (rows[i])
+        r = (r < 0) ? i : ROWS;
+    return r;
+  endfunction
+
+  task automatic fail(string message);
+    $error("%s", message);
+    errors++;
+  endtask
+
   always @(negedge clk) begin
     if (rst_n) begin
       logic [BANKS-1:0] banks_read;
@@ -353,97 +370,100 @@ module vec_arbiter_tb;
       banks_read = u_dut.store_banks;
       banks_written = u_dut.load_banks;
       for (int l = 0; l < LANES; l++) begin
-        int operands;
-        int finishes;
-        operands = 0;
-        finishes = 0;
-        for (int j = 0; j < CANDIDATES; j++) begin
-          candidate_t c;
-          taken_t t;
-          logic [2:0] pending;
-          c = u_dut.candidates[l][j];
-          t = u_dut.taken[l][j];
-          if (t.operands == '0) begin
-            if (t.complete) begin
-              $error("lane %0d candidate %0d completes with no read", l, j);
-              errors++;
-            end
-            continue;
-          end
-          if (!c.valid) begin
-            $error("lane %0d candidate %0d granted while not valid", l, j);
-            errors++;
-          end
+        offer_t o;
+        logic [1:0] g;
+        logic [1:0][2:0] operands;
+        logic [1:0][2:0] pending;
+        logic [1:0] cell_started;
+        logic [1:0] cell_index;
+        int row [2];
+        int allocations;
+        o = u_dut.offers[l];
+        g = u_dut.granted[l];
+        operands = '0;
 
-          // each operand once, and a completion takes exactly the rest
-          if (c.source) begin
-            pending = u_dut.address_waiting[l][c.pointer[1:0]] ? 3'b001 : 3'b000;
-          end else begin
-            pending = u_dut.queue_pending[c.pointer][l];
+        // the element behind each offer: 0 is X, 1 is Y
+        row[0] = o.x_source ? -1 : row_of(o.x_row);
+        row[1] = row_of(o.y_row);
+        for (int k = 0; k < 2; k++) begin
+          pending[k] = '0;
+          cell_started[k] = 1'b0;
+          cell_index[k] = 1'b0;
+          if (row[k] >= 0 && row[k] < ROWS) begin
+            pending[k] = u_dut.queue_pending[row[k]][l];
+            cell_started[k] = u_dut.queue_started[row[k]][l];
+            cell_index[k] = u_dut.row_index[row[k]];
           end
-          if ((t.operands & ~pending) != '0) begin
-            $error("lane %0d candidate %0d: operands %b granted with %b pending", l, j, t.operands, pending);
-            errors++;
-          end
-          if (!c.index && t.complete != (t.operands == pending)) begin
-            $error("lane %0d candidate %0d: completion %0d with %b of %b", l, j, t.complete, t.operands, pending);
-            errors++;
-          end
+        end
+        if (o.x_source) begin
+          pending[0] = ((u_dut.address_waiting[l] & o.x_address) != '0 && $onehot(o.x_address)) ? 3'b001 : 3'b000;
+          cell_index[0] = 1'b0;
+          cell_started[0] = 1'b0;
+        end
 
-          for (int p = 0; p < 2; p++)
-            if (c.offered[p] && t.operands[c.operand[p]]) begin
-              operands++;
-              if (!c.no_bank[p]) begin
-                if (banks_read[c.bank[p]]) begin
-                  $error("bank %0d read twice", c.bank[p]);
-                  errors++;
-                end
-                banks_read[c.bank[p]] = 1'b1;
-                if (!c.source && u_dut.row_inplace[c.pointer][c.operand[p]]
-                    && inplace_edge[(cycle + 1) % 16][c.bank[p]]) begin
-                  $error("bank %0d read against its in-place write", c.bank[p]);
-                  errors++;
-                end
-              end
+        allocations = 0;
+        for (int q = 0; q < 2; q++)
+          if (g[q]) begin
+            int k;
+            read_t r;
+            k = (q == 1 && o.second_y) ? 1 : 0;
+            r = o.reads[q];
+            if (!r.valid)
+              fail($sformatf("lane %0d port %0d granted a read it did not offer", l, q));
+            if (!$onehot(r.operand) || (operands[k] & r.operand) != '0)
+              fail($sformatf("lane %0d port %0d: operand %b granted twice", l, q, r.operand));
+            operands[k] = operands[k] | r.operand;
+            if (cell_index[k])
+              allocations++;
+            if (!r.scalar) begin
+              if (banks_read[r.bank])
+                fail($sformatf("bank %0d read twice", r.bank));
+              banks_read[r.bank] = 1'b1;
+              if (row[k] >= 0 && row[k] < ROWS && (u_dut.row_inplace[row[k]] & r.operand) != '0
+                  && inplace_edge[(cycle + 1) % 16][r.bank])
+                fail($sformatf("bank %0d read against its in-place write", r.bank));
             end
-
-          if (t.complete) begin
-            finishes++;
-            if (banks_written[c.dest]) begin
-              $error("lane %0d completes without the write slot of bank %0d", l, c.dest);
-              errors++;
-            end
-            banks_written[c.dest] = 1'b1;
-            if (!c.source && u_dut.row_inplace[c.pointer] != '0)
-              inplace_edge[(cycle + WRITE_DISTANCE) % 16][c.dest] = 1'b1;
           end
+        if (allocations > int'(u_dut.free_addresses[l]))
+          fail($sformatf("lane %0d takes %0d address entries with %0d free", l, allocations, u_dut.free_addresses[l]));
 
-          // collector copy
-          if (u_dut.first_grant[l][j]) begin
-            if ((busy_entries[l] & u_dut.used_entry[l][j]) != '0 || $countones(u_dut.used_entry[l][j]) != 1) begin
-              $error("lane %0d takes collector entry %b while busy %b", l, u_dut.used_entry[l][j], busy_entries[l]);
-              errors++;
-            end
-            busy_entries[l] = busy_entries[l] | u_dut.used_entry[l][j];
+        // each operand once, a completion takes exactly the rest, and Y never completes
+        for (int k = 0; k < 2; k++)
+          if ((operands[k] & ~pending[k]) != '0)
+            fail($sformatf("lane %0d offer %0d: operands %b granted with %b pending", l, k, operands[k], pending[k]));
+        if (!cell_index[0] && operands[0] != '0 && u_dut.complete[l] != (operands[0] == pending[0]))
+          fail($sformatf("lane %0d: completion %0d with %b of %b", l, u_dut.complete[l], operands[0], pending[0]));
+        if (u_dut.complete[l] && (operands[0] == '0 || cell_index[0]))
+          fail($sformatf("lane %0d completes with no read", l));
+        if (!cell_index[1] && operands[1] != '0 && operands[1] == pending[1])
+          fail($sformatf("lane %0d: Y completes its element", l));
+        if ($countones(operands[0]) + $countones(operands[1]) > 2)
+          fail($sformatf("lane %0d gets more than two operands", l));
+
+        if (u_dut.complete[l]) begin
+          if (banks_written[o.x_dest])
+            fail($sformatf("lane %0d completes without the write slot of bank %0d", l, o.x_dest));
+          banks_written[o.x_dest] = 1'b1;
+          if (!o.x_source && row[0] >= 0 && row[0] < ROWS && u_dut.row_inplace[row[0]] != '0)
+            inplace_edge[(cycle + WRITE_DISTANCE) % 16][o.x_dest] = 1'b1;
+        end
+
+        // collector copy: a first grant takes one free entry
+        for (int k = 0; k < 2; k++)
+          if (operands[k] != '0 && !cell_index[k] && !cell_started[k]) begin
+            logic [COLLECTOR_DEPTH-1:0] taken;
+            taken = (k == 0) ? o.x_entry : o.y_entry;
+            if ((busy_entries[l] & taken) != '0 || !$onehot(taken))
+              fail($sformatf("lane %0d takes collector entry %b while busy %b", l, taken, busy_entries[l]));
+            busy_entries[l] = busy_entries[l] | taken;
             busy_count[l]++;
-            if (busy_count[l] > COLLECTOR_DEPTH) begin
-              $error("lane %0d holds %0d collector entries", l, busy_count[l]);
-              errors++;
-            end
+            if (busy_count[l] > COLLECTOR_DEPTH)
+              fail($sformatf("lane %0d holds %0d collector entries", l, busy_count[l]));
           end
-          if (t.complete && !c.index)
-            release_next[l] = release_next[l] | u_dut.used_entry[l][j];
-        end
-        if (operands > 2) begin
-          $error("lane %0d gets %0d operands", l, operands);
-          errors++;
-        end
-        if (finishes > 1) begin
-          $error("lane %0d completes %0d elements", l, finishes);
-          errors++;
-        end
-        reads += operands;
-        completions += finishes;
+        if (u_dut.complete[l])
+          release_next[l] = release_next[l] | o.x_entry;
+        reads += $countones(operands[0]) + $countones(operands[1]);
+        completions += int'(u_dut.complete[l]);
       end
     end
   end
