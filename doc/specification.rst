@@ -46,9 +46,6 @@ without parameter overrides.
    * - ``QUEUE_DEPTH``
      - 8
      - element requests queued per lane
-   * - ``WINDOW``
-     - 4
-     - oldest queued elements of each lane that the arbiter considers
    * - ``LANE_LATENCY``
      - 4
      - cycles from an element's issue in the lane to its result register,
@@ -380,23 +377,63 @@ boundary.
 Arbitration
 -----------
 
-Each lane's request queue holds ``QUEUE_DEPTH`` elements in age order. In
-each cycle the arbiter considers the oldest ``WINDOW`` elements of each lane
-that still have operands to read, and grants at most one read per bank. It
-grants at most two operands to a lane and at most one grant that completes
-an element's operands. A first grant for an element needs a free entry in the
-collector copy. A completing grant needs a free write slot at its
-destination bank 10 cycles ahead, which it then reserves. A read is refused
-when its bank has a write reserved for the edge at which the read is
-sampled, to the same word.
+The arbiter grants operand reads once a cycle from registered state alone,
+and its grants are registered at the end of the cycle. The request queue
+holds ``QUEUE_DEPTH`` element groups as rows in age order, and the gather
+address unit holds up to four index elements for each lane.
+
+Each lane offers at most two reads a cycle, and at most one of them
+completes an element. The first offer (X) is the oldest waiting entry of the
+lane's address unit, which is a single completing read. When the address
+unit has no waiting entry, X is the lane's oldest element with reads left,
+and it offers its two lowest remaining operands. When both are in one bank,
+only the lower one is offered. X completes its element when it offers every
+read the element has left. The second offer (Y) is made only while X offers
+at most one read. Y is the lowest remaining operand of the lane's next
+element, or of its oldest element when X comes from the address unit. Y is
+not offered when it would complete that element. A scalar operand needs no
+bank and is granted with its offer.
+
+A read that takes a collector entry (an element's first read, and every
+address-unit read) is offered only while the collector copy has a free entry
+for it, and two free entries are needed when X and Y both take one. An index
+read is offered only while the address unit has a free entry for it. A read
+of an in-place operand is not offered while its bank has an in-place write
+on the edge that samples the read, so a read and a write of one word never
+meet.
+
+Lanes are ordered by the age of the row that their X comes from.
+Address-unit offers count as oldest, and ties go to the lower lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Taken first by
+     - Then by
+   * - bank read
+     - the store beat due this cycle (eight banks)
+     - the oldest lane that offers a read in the bank, X before Y
+   * - write slot 10 cycles ahead
+     - the load beat reserving this cycle (eight banks)
+     - the oldest lane whose X completes into the bank
+
+Every read that wins its bank is granted, except in one case. When X
+completes and wins all its reads but not its write slot, its last read is
+dropped, so that the element keeps an operand for a later cycle, and the
+bank of the dropped read stays idle in that cycle. When X wins all its reads
+and its write slot, the element completes and the slot is reserved. A lane
+therefore receives at most two operands and at most one completing grant a
+cycle, and every bank is read at most once. X's first read is sent on the
+lane's operand port 0, and X's second read or Y on port 1.
 
 The lane's result slot needs no check, because each lane has at most one
 completing grant a cycle and every result has the same latency.
 
-A load beat reserves the write slots of its eight banks 10 cycles ahead, and
-takes them ahead of element grants. A store beat reads its eight banks
-together and is granted ahead of element reads. A scalar operand takes one
-of the lane's two operand grants but no bank.
+This single-round arbiter closes its loop in one cycle but reaches about
+5.3 listed elements a cycle on two-source operations in the cycle model, below
+the 6.0 that the requirements set. Organisations with more rounds reach 6.3
+to 6.6 but are two to five cycles deep.
 
 Gather and scatter
 ------------------
@@ -413,8 +450,11 @@ holds the destination element ``vs2[e] mod 128`` does it request ``vs1[e]``,
 and that completing grant reserves the write slot at the destination bank of
 ``vd[vs2[e] mod 128]``.
 
-Without contention, a gather's first element is in its collector entry at
-most 10 cycles after the micro-op is accepted.
+Without contention, a gather's first element is in its collector entry 10
+cycles after the micro-op is accepted. The issue unit hands the first group
+over at E(2). The arbiter grants ``vs2[e]`` in cycle 3, the index element
+reaches the address unit at E(6), the source read is granted in cycle 7, and
+the source element is written into its collector entry at E(10).
 
 Load-store beats
 ----------------

@@ -17,7 +17,6 @@ package vec_pkg;
   localparam int SLOTS = 8;
   localparam int SLOT_BITS = 3;
   localparam int QUEUE_DEPTH = 8;
-  localparam int WINDOW = 4;
   localparam int LANE_LATENCY = 4;
   localparam int WRITE_DISTANCE = 10;
 
