@@ -13,6 +13,9 @@ module vec_arb_select
   input  logic [ROWS-1:0][2:0]                    row_inplace,
   input  logic [ROWS-1:0][2:0][4:0]               row_registers,
   input  logic [ROWS-1:0][4:0]                    row_vd,
+  input  logic [ROWS-1:0][2:0][3:0]               bank,
+  input  logic [ROWS-1:0]                         first_row,
+  input  logic [ROWS-1:0]                         second_row,
 
   // this lane's address unit
   input  logic [ADDRESS_DEPTH-1:0]                waiting,
@@ -37,23 +40,6 @@ module vec_arb_select
   output offer_t                                  offer
 );
 
-  // oldest and second oldest cells with reads left
-  logic [ROWS-1:0] live;
-  logic [ROWS-1:0] first_row;
-  logic [ROWS-1:0] second_row;
-
-  always_comb begin
-    logic [1:0] seen;
-    seen = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      live[r] = |pending[r];
-      first_row[r] = live[r] & (seen == 2'd0);
-      second_row[r] = live[r] & (seen == 2'd1);
-      if (live[r] && seen != 2'd2)
-        seen = seen + 2'd1;
-    end
-  end
-
   // oldest waiting address entry
   logic [ADDRESS_DEPTH-1:0] head;
   logic                     head_valid;
@@ -77,6 +63,7 @@ module vec_arb_select
     logic [2:0]                 inplace;
     logic [2:0][4:0]            registers;
     logic [3:0]                 vd;
+    logic [2:0][3:0]            bank;
   } cell_t;
 
   function automatic cell_t pick_cell(logic [ROWS-1:0] row);
@@ -95,6 +82,7 @@ module vec_arb_select
         c.inplace = c.inplace | row_inplace[r];
         c.registers = c.registers | row_registers[r];
         c.vd = c.vd | row_vd[r][3:0];
+        c.bank = c.bank | bank[r];
       end
     return c;
   endfunction
@@ -103,11 +91,17 @@ module vec_arb_select
   logic [ROWS-1:0] y_row;
   cell_t           x_cell;
   cell_t           y_cell;
+  cell_t           first_cell;
+  cell_t           second_cell;
 
+  // both cells are read before the address-unit head steers them, which
+  // keeps head_valid off the wide row multiplexers
+  assign first_cell = pick_cell(first_row);
+  assign second_cell = pick_cell(second_row);
   assign x_row = head_valid ? '0 : first_row;
   assign y_row = head_valid ? first_row : second_row;
-  assign x_cell = pick_cell(x_row);
-  assign y_cell = pick_cell(y_row);
+  assign x_cell = head_valid ? '0 : first_cell;
+  assign y_cell = head_valid ? first_cell : second_cell;
 
   // banks of a cell's operands, and the reads an in-place write holds back
   logic [2:0][3:0] x_bank;
@@ -117,8 +111,8 @@ module vec_arb_select
 
   always_comb
     for (int k = 0; k < 3; k++) begin
-      x_bank[k] = x_cell.element[3:0] + x_cell.registers[k][3:0];
-      y_bank[k] = y_cell.element[3:0] + y_cell.registers[k][3:0];
+      x_bank[k] = x_cell.bank[k];
+      y_bank[k] = y_cell.bank[k];
       x_blocked[k] = x_cell.inplace[k] & ~x_cell.no_bank[k] & inplace_writes[x_bank[k]];
       y_blocked[k] = y_cell.inplace[k] & ~y_cell.no_bank[k] & inplace_writes[y_bank[k]];
     end

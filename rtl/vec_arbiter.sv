@@ -13,6 +13,9 @@ module vec_arbiter
   input  logic [ROWS-1:0][2:0]                            row_inplace,
   input  logic [ROWS-1:0][2:0][4:0]                       row_registers,
   input  logic [ROWS-1:0][4:0]                            row_vd,
+  input  logic [ROWS-1:0][LANES-1:0][2:0][3:0]            bank,
+  input  logic [LANES-1:0][ROWS-1:0]                      first_row,
+  input  logic [LANES-1:0][ROWS-1:0]                      second_row,
 
   // address unit
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             waiting,
@@ -43,6 +46,7 @@ module vec_arbiter
     logic [ROWS-1:0]                      lane_started;
     logic [ROWS-1:0][6:0]                 lane_element;
     logic [ROWS-1:0][COLLECTOR_DEPTH-1:0] lane_entry;
+    logic [ROWS-1:0][2:0][3:0]            lane_bank;
 
     always_comb
       for (int r = 0; r < ROWS; r++) begin
@@ -50,6 +54,7 @@ module vec_arbiter
         lane_started[r] = started[r][l];
         lane_element[r] = element[r][l];
         lane_entry[r] = entry[r][l];
+        lane_bank[r] = bank[r][l];
       end
 
     vec_arb_select u_select (
@@ -63,6 +68,9 @@ module vec_arbiter
       .row_inplace     (row_inplace),
       .row_registers   (row_registers),
       .row_vd          (row_vd),
+      .bank            (lane_bank),
+      .first_row       (first_row[l]),
+      .second_row      (second_row[l]),
       .waiting         (waiting[l]),
       .older           (older[l]),
       .address_slot    (address_slot[l]),

@@ -142,8 +142,14 @@ module vec_dispatch
   logic [ROWS-1:0][2:0]                            row_inplace;
   logic [ROWS-1:0][2:0][4:0]                       row_registers;
   logic [ROWS-1:0][4:0]                            row_vd;
+  logic [ROWS-1:0][LANES-1:0][2:0][3:0]            queue_bank;
+  logic [LANES-1:0][ROWS-1:0]                      first_row;
+  logic [LANES-1:0][ROWS-1:0]                      second_row;
+  logic [LANES-1:0]                                first_gone;
+  logic [LANES-1:0]                                second_gone;
   logic [ROWS-1:0][LANES-1:0][2:0]                 queue_clear;
   logic [ROWS-1:0][LANES-1:0]                      queue_start;
+  logic [ROWS-1:0][LANES-1:0]                      queue_claim;
   logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] queue_start_entry;
 
   vec_req_queue u_req_queue (
@@ -170,9 +176,15 @@ module vec_dispatch
     .row_inplace     (row_inplace),
     .row_registers   (row_registers),
     .row_vd          (row_vd),
+    .bank            (queue_bank),
+    .first_row       (first_row),
+    .second_row      (second_row),
     .clear           (queue_clear),
     .start           (queue_start),
-    .start_entry     (queue_start_entry)
+    .claim           (queue_claim),
+    .start_entry     (queue_start_entry),
+    .first_gone      (first_gone),
+    .second_gone     (second_gone)
   );
 
   // gather address unit
@@ -300,6 +312,9 @@ module vec_dispatch
     .row_inplace     (row_inplace),
     .row_registers   (row_registers),
     .row_vd          (row_vd),
+    .bank            (queue_bank),
+    .first_row       (first_row),
+    .second_row      (second_row),
     .waiting         (address_waiting),
     .older           (address_older),
     .address_slot    (address_slot),
@@ -327,28 +342,41 @@ module vec_dispatch
   always_comb begin
     queue_clear = '0;
     queue_start = '0;
+    queue_claim = '0;
     queue_start_entry = '0;
     entry_take = '0;
     entry_release = '0;
     address_release = '0;
     inplace_reserve = '0;
+    first_gone = '0;
+    second_gone = '0;
     for (int l = 0; l < LANES; l++) begin
       offer_t o;
       logic [2:0] x_operands;
+      logic x_gone;
+      logic y_gone;
       o = offers[l];
       x_granted[l] = granted[l][0] | (granted[l][1] & ~o.second_y);
       y_granted[l] = granted[l][1] & o.second_y;
+
+      // a cell loses its last read when it completes, or with its one index read
+      x_gone = ~o.x_source & (complete[l] | (o.x_index & x_granted[l]));
+      y_gone = y_granted[l] & o.y_index;
+      first_gone[l] = o.x_source ? y_gone : x_gone;
+      second_gone[l] = ~o.x_source & y_gone;
       x_operands = (granted[l][0] ? o.reads[0].operand : 3'b000)
                  | (granted[l][1] & ~o.second_y ? o.reads[1].operand : 3'b000);
       for (int r = 0; r < ROWS; r++) begin
         queue_clear[r][l] = (o.x_row[r] ? x_operands : 3'b000)
                           | (o.y_row[r] & y_granted[l] ? o.reads[1].operand : 3'b000);
-        if (o.x_row[r] && o.x_needs_entry && x_granted[l]) begin
-          queue_start[r][l] = 1'b1;
+        if (o.x_row[r] && o.x_needs_entry) begin
+          queue_claim[r][l] = 1'b1;
+          queue_start[r][l] = x_granted[l];
           queue_start_entry[r][l] = o.x_entry;
         end
-        if (o.y_row[r] && o.y_needs_entry && y_granted[l]) begin
-          queue_start[r][l] = 1'b1;
+        if (o.y_row[r] && o.y_needs_entry) begin
+          queue_claim[r][l] = 1'b1;
+          queue_start[r][l] = y_granted[l];
           queue_start_entry[r][l] = o.y_entry;
         end
       end

@@ -29,11 +29,21 @@ module vec_req_queue
   output logic [ROWS-1:0][2:0]                  row_inplace,
   output logic [ROWS-1:0][2:0][4:0]             row_registers,
   output logic [ROWS-1:0][4:0]                  row_vd,
+  output logic [ROWS-1:0][LANES-1:0][2:0][3:0]  bank,
+
+  // oldest and next rows with reads left in each lane
+  output logic [LANES-1:0][ROWS-1:0]            first_row,
+  output logic [LANES-1:0][ROWS-1:0]            second_row,
 
   // grants of this cycle, at the rows as they stand before the edge
   input  logic [ROWS-1:0][LANES-1:0][2:0]       clear,
   input  logic [ROWS-1:0][LANES-1:0]            start,
-  input  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] start_entry
+  input  logic [ROWS-1:0][LANES-1:0]            claim,
+  input  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] start_entry,
+
+  // the oldest or the next row of a lane loses its last read this cycle
+  input  logic [LANES-1:0]                      first_gone,
+  input  logic [LANES-1:0]                      second_gone
 );
 
   localparam int COUNT_BITS = $clog2(ROWS + 1);
@@ -48,6 +58,9 @@ module vec_req_queue
   logic [ROWS-1:0][2:0]                            inplace_q;
   logic [ROWS-1:0][2:0][4:0]                       registers_q;
   logic [ROWS-1:0][4:0]                            vd_q;
+  logic [ROWS-1:0][LANES-1:0][2:0][3:0]            bank_q;
+  logic [LANES-1:0][ROWS-1:0]                      first_q;
+  logic [LANES-1:0][ROWS-1:0]                      second_q;
   logic [COUNT_BITS-1:0]                           count_q;
   logic                                            head_done_q;
   logic                                            enter;
@@ -62,12 +75,17 @@ module vec_req_queue
   assign row_inplace = inplace_q;
   assign row_registers = registers_q;
   assign row_vd = vd_q;
+  assign bank = bank_q;
+  assign first_row = first_q;
+  assign second_row = second_q;
 
   // the head row leaves one cycle after its last read is granted
   assign ready = (count_q < COUNT_BITS'(ROWS)) | head_done_q;
   assign enter = group_valid & ready;
 
-  // grants applied in place
+  // grants applied in place. An offered cell that has not started takes its
+  // offered entry whether or not it is granted, because the entry is read
+  // only once the cell has started, so the grant reaches the started flag alone
   logic [ROWS-1:0][LANES-1:0][2:0]                 granted_pending;
   logic [ROWS-1:0][LANES-1:0]                      granted_started;
   logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] granted_entry;
@@ -78,7 +96,7 @@ module vec_req_queue
       for (int l = 0; l < LANES; l++) begin
         granted_pending[r][l] = pending_q[r][l] & ~clear[r][l];
         granted_started[r][l] = started_q[r][l] | start[r][l];
-        granted_entry[r][l] = start[r][l] ? start_entry[r][l] : entry_q[r][l];
+        granted_entry[r][l] = claim[r][l] ? start_entry[r][l] : entry_q[r][l];
       end
     kept = count_q - COUNT_BITS'(head_done_q);
   end
@@ -132,6 +150,8 @@ module vec_req_queue
           started_q[r][l] <= 1'b0;
           element_q[r][l] <= group_elements[l];
           entry_q[r][l] <= '0;
+          for (int k = 0; k < 3; k++)
+            bank_q[r][l][k] <= group_elements[l][3:0] + group_registers[k][3:0];
         end
       end else if (r + 1 < ROWS && head_done_q) begin
         slot_q[r] <= slot_q[r+1];
@@ -142,11 +162,69 @@ module vec_req_queue
         vd_q[r] <= vd_q[r+1];
         started_q[r] <= granted_started[r+1];
         element_q[r] <= element_q[r+1];
+        bank_q[r] <= bank_q[r+1];
         entry_q[r] <= granted_entry[r+1];
       end else if (!head_done_q) begin
         started_q[r] <= granted_started[r];
         entry_q[r] <= granted_entry[r];
       end
+    end
+  end
+
+  // row selects for the next cycle: only the oldest and the next row can
+  // lose their last read, so the four oldest live rows after the shift and
+  // the new row are found from registered state and the grants only steer
+  logic [LANES-1:0][ROWS-1:0] first_next;
+  logic [LANES-1:0][ROWS-1:0] second_next;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      logic [ROWS-1:0] live;
+      logic [3:0][ROWS-1:0] oldest;
+      logic [2:0] seen;
+      for (int r = 0; r < ROWS; r++) begin
+        if (head_done_q)
+          live[r] = (r + 1 < ROWS) ? |pending_q[(r+1)%ROWS][l] : 1'b0;
+        else
+          live[r] = |pending_q[r][l];
+        if (enter && COUNT_BITS'(r) == kept)
+          live[r] = group_lanes[l];
+      end
+      oldest = '0;
+      seen = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        for (int n = 0; n < 4; n++)
+          oldest[n][r] = live[r] & (seen == 3'(n));
+        if (live[r] && seen != 3'd4)
+          seen = seen + 3'd1;
+      end
+      case ({first_gone[l], second_gone[l]})
+        2'b00: begin
+          first_next[l] = oldest[0];
+          second_next[l] = oldest[1];
+        end
+        2'b01: begin
+          first_next[l] = oldest[0];
+          second_next[l] = oldest[2];
+        end
+        2'b10: begin
+          first_next[l] = oldest[1];
+          second_next[l] = oldest[2];
+        end
+        default: begin
+          first_next[l] = oldest[2];
+          second_next[l] = oldest[3];
+        end
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_q <= '0;
+      second_q <= '0;
+    end else begin
+      first_q <= first_next;
+      second_q <= second_next;
     end
   end
 
