@@ -19,6 +19,7 @@ module vec_arb_select
 
   // this lane's address unit
   input  logic [ADDRESS_DEPTH-1:0]                waiting,
+  input  logic                                    any_waiting,
   input  logic [ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older,
   input  logic [ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] address_slot,
   input  logic [ADDRESS_DEPTH-1:0][6:0]           address_element,
@@ -47,7 +48,7 @@ module vec_arb_select
   always_comb begin
     for (int a = 0; a < ADDRESS_DEPTH; a++)
       head[a] = waiting[a] & ~|(waiting & older[a]);
-    head_valid = |waiting;
+    head_valid = any_waiting;
   end
 
   // fields of one cell by one-hot row select

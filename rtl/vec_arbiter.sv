@@ -19,6 +19,7 @@ module vec_arbiter
 
   // address unit
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             waiting,
+  input  logic [LANES-1:0]                                any_waiting,
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older,
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] address_slot,
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        address_element,
@@ -72,6 +73,7 @@ module vec_arbiter
       .first_row       (first_row[l]),
       .second_row      (second_row[l]),
       .waiting         (waiting[l]),
+      .any_waiting     (any_waiting[l]),
       .older           (older[l]),
       .address_slot    (address_slot[l]),
       .address_element (address_element[l]),

@@ -197,6 +197,7 @@ module vec_dispatch
   logic [LANES-1:0][1:0][6:0]                      land_index;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0]             address_release;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0]             address_waiting;
+  logic [LANES-1:0]                                address_any_waiting;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] address_older;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] address_slot;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        address_element;
@@ -219,7 +220,8 @@ module vec_dispatch
     .slot             (address_slot),
     .element          (address_element),
     .index            (address_index),
-    .free             (free_addresses)
+    .free             (free_addresses),
+    .any_waiting      (address_any_waiting)
   );
 
   // collector copies and in-place write reservations
@@ -316,6 +318,7 @@ module vec_dispatch
     .first_row       (first_row),
     .second_row      (second_row),
     .waiting         (address_waiting),
+    .any_waiting     (address_any_waiting),
     .older           (address_older),
     .address_slot    (address_slot),
     .address_element (address_element),

@@ -24,11 +24,13 @@ module vec_gather_unit
   output logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0] slot,
   output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        element,
   output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        index,
-  output logic [LANES-1:0][2:0]                           free
+  output logic [LANES-1:0][2:0]                           free,
+  output logic [LANES-1:0]                                any_waiting
 );
 
   logic [LANES-1:0][ADDRESS_DEPTH-1:0]                    used_q;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0]                    landed_q;
+  logic [LANES-1:0]                                       any_waiting_q;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][ADDRESS_DEPTH-1:0] older_q;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][SLOT_BITS-1:0]     slot_q;
   logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]               element_q;
@@ -38,6 +40,7 @@ module vec_gather_unit
   assign slot = slot_q;
   assign element = element_q;
   assign index = index_q;
+  assign any_waiting = any_waiting_q;
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
@@ -81,8 +84,11 @@ module vec_gather_unit
     if (!rst_n) begin
       used_q <= '0;
       landed_q <= '0;
+      any_waiting_q <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
+        logic any;
+        any = 1'b0;
         for (int a = 0; a < ADDRESS_DEPTH; a++) begin
           logic landing;
           landing = 1'b0;
@@ -94,8 +100,11 @@ module vec_gather_unit
           end else begin
             used_q[l][a] <= used_q[l][a] & ~release_entry[l][a];
             landed_q[l][a] <= landed_q[l][a] | landing;
+            any = any | (used_q[l][a] & ~release_entry[l][a] & (landed_q[l][a] | landing));
           end
         end
+        any_waiting_q[l] <= any;
+      end
     end
   end
 
