@@ -266,6 +266,13 @@ holds the rest of the period, less the 30 ps of setup uncertainty.
    * - ``res_*`` (out)
      - 200 ps from the result register
      - 770 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 40% of the ring period
+     - 20% of the ring period, since the ring hops from one partition's
+       pins to the next one's
+   * - ``core_rst_n``, ``ring_rst_n``, ``scan_*``
+     - half the period of their clock
+     - the rest, less a fifth outside the top
 
 The top also delivers every ``bank_*`` and ``opnd_*`` input at least 40 ps
 after the launching clock edge at the fast corner. The partition's hold
