@@ -13,7 +13,7 @@ TOP_RTL := $(call design_files,lampang_vec)
 PART_PLACED_DEF ?= $(BUILD)/vec_part/3_place.def
 PART_PLACED_NETLIST ?= $(BUILD)/vec_part/3_place.v
 
-.PHONY: all synth-part synth-top eq-part lint bench early ci ci-part ci-top ci-layout signoff model FORCE
+.PHONY: all synth-part synth-top eq-part lint bench early ci ci-part ci-top ci-layout signoff model handoff FORCE
 .DELETE_ON_ERROR:
 
 all: synth-part synth-top
@@ -60,8 +60,8 @@ lint:
 
 # sign-off
 bench:
-	signoff run signoff/vec_part.toml --only design,bench
-	signoff run signoff/lampang_vec.toml --only design,bench
+	signoff run signoff/vec_part.toml --only design,bench --out $(BUILD)/signoff_bench/vec_part
+	signoff run signoff/lampang_vec.toml --only design,bench --out $(BUILD)/signoff_bench/lampang_vec
 
 PART_EARLY := $(if $(wildcard $(PART_PLACED_DEF)),$(PART_PLACED_DEF),$(BUILD)/vec_part/1_synth.v)
 
@@ -76,11 +76,12 @@ CI_CHECKS := lock,design,bench,mutants
 ci:
 	$(MAKE) -k --output-sync=target -j3 ci-part ci-top ci-layout
 
+# A run empties its folder, so partial runs keep out of the whole runs' folders.
 ci-part:
-	signoff run signoff/vec_part.toml --only $(CI_CHECKS)
+	signoff run signoff/vec_part.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci/vec_part
 
 ci-top:
-	signoff run signoff/lampang_vec.toml --only $(CI_CHECKS)
+	signoff run signoff/lampang_vec.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci/lampang_vec
 
 ci-layout:
 	$(MAKE) synth-part
@@ -108,3 +109,26 @@ signoff:
 
 model:
 	python3 model/perf_model.py
+
+# hand-off views, from the layouts and the whole sign-off runs
+TOP_VIEWS := $(BUILD)/lampang_vec/lampang_vec.lef $(foreach corner,SS TT FF,$(BUILD)/lampang_vec/lampang_vec_$(corner).lib)
+
+$(TOP_VIEWS) &: $(BUILD)/lampang_vec/6_final.odb flow/lampang_vec/7_abstract.tcl
+	$(call layout,$(top_settings) CORNER=slow,flow/lampang_vec/7_abstract.tcl,$(BUILD)/lampang_vec/7_abstract_slow.log)
+	$(call layout,$(top_settings) CORNER=typical,flow/lampang_vec/7_abstract.tcl,$(BUILD)/lampang_vec/7_abstract_typical.log)
+	$(call layout,$(top_settings) CORNER=fast,flow/lampang_vec/7_abstract.tcl,$(BUILD)/lampang_vec/7_abstract_fast.log)
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: layout-part layout-top $(TOP_VIEWS)
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/lampang_vec/6_final.gds $(HANDOFF)/lampang_vec.gds
+	cp $(BUILD)/vec_part/6_final.gds $(HANDOFF)/vec_part.gds
+	cp $(TOP_VIEWS) $(PART_VIEWS) $(HANDOFF)/
+	for level in vec_part lampang_vec; do \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef) || exit 1; \
+	  done; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
