@@ -14,8 +14,9 @@ module vec_arb_select
   input  logic [ROWS-1:0][2:0][4:0]               row_registers,
   input  logic [ROWS-1:0][4:0]                    row_vd,
   input  logic [ROWS-1:0][2:0][3:0]               bank,
-  input  logic [ROWS-1:0]                         first_row,
-  input  logic [ROWS-1:0]                         second_row,
+  input  logic [ROWS-1:0][2:0]                    row_same_bank,
+  input  logic [ROWS-1:0]                         x_row,
+  input  logic [ROWS-1:0]                         y_row,
 
   // this lane's address unit
   input  logic [ADDRESS_DEPTH-1:0]                waiting,
@@ -65,6 +66,7 @@ module vec_arb_select
     logic [2:0][4:0]            registers;
     logic [3:0]                 vd;
     logic [2:0][3:0]            bank;
+    logic [2:0]                 same_bank;
   } cell_t;
 
   function automatic cell_t pick_cell(logic [ROWS-1:0] row);
@@ -84,25 +86,16 @@ module vec_arb_select
         c.registers = c.registers | row_registers[r];
         c.vd = c.vd | row_vd[r][3:0];
         c.bank = c.bank | bank[r];
+        c.same_bank = c.same_bank | row_same_bank[r];
       end
     return c;
   endfunction
 
-  logic [ROWS-1:0] x_row;
-  logic [ROWS-1:0] y_row;
-  cell_t           x_cell;
-  cell_t           y_cell;
-  cell_t           first_cell;
-  cell_t           second_cell;
+  cell_t x_cell;
+  cell_t y_cell;
 
-  // both cells are read before the address-unit head steers them, which
-  // keeps head_valid off the wide row multiplexers
-  assign first_cell = pick_cell(first_row);
-  assign second_cell = pick_cell(second_row);
-  assign x_row = head_valid ? '0 : first_row;
-  assign y_row = head_valid ? first_row : second_row;
-  assign x_cell = head_valid ? '0 : first_cell;
-  assign y_cell = head_valid ? first_cell : second_cell;
+  assign x_cell = pick_cell(x_row);
+  assign y_cell = pick_cell(y_row);
 
   // banks of a cell's operands, and the reads an in-place write holds back
   logic [2:0][3:0] x_bank;
@@ -167,7 +160,7 @@ module vec_arb_select
     x_low_read = x_offered & (~x_offered + 3'd1);
     x_high_read = x_offered & ~x_low_read;
     x_same_bank = (x_high_read != '0) & ~|(x_offered & x_cell.no_bank)
-                & (x_bank[x_low_read[0] ? 0 : 1] == x_bank[x_high_read[2] ? 2 : 1]);
+                & (x_low_read[0] ? (x_high_read[2] ? x_cell.same_bank[1] : x_cell.same_bank[0]) : x_cell.same_bank[2]);
     if (x_same_bank)
       x_high_read = '0;
   end

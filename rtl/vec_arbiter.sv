@@ -14,8 +14,9 @@ module vec_arbiter
   input  logic [ROWS-1:0][2:0][4:0]                       row_registers,
   input  logic [ROWS-1:0][4:0]                            row_vd,
   input  logic [ROWS-1:0][LANES-1:0][2:0][3:0]            bank,
-  input  logic [LANES-1:0][ROWS-1:0]                      first_row,
-  input  logic [LANES-1:0][ROWS-1:0]                      second_row,
+  input  logic [ROWS-1:0][2:0]                            row_same_bank,
+  input  logic [LANES-1:0][ROWS-1:0]                      x_row,
+  input  logic [LANES-1:0][ROWS-1:0]                      y_row,
 
   // address unit
   input  logic [LANES-1:0][ADDRESS_DEPTH-1:0]             waiting,
@@ -70,8 +71,9 @@ module vec_arbiter
       .row_registers   (row_registers),
       .row_vd          (row_vd),
       .bank            (lane_bank),
-      .first_row       (first_row[l]),
-      .second_row      (second_row[l]),
+      .row_same_bank   (row_same_bank),
+      .x_row           (x_row[l]),
+      .y_row           (y_row[l]),
       .waiting         (waiting[l]),
       .any_waiting     (any_waiting[l]),
       .older           (older[l]),

@@ -143,8 +143,10 @@ module vec_dispatch
   logic [ROWS-1:0][2:0][4:0]                       row_registers;
   logic [ROWS-1:0][4:0]                            row_vd;
   logic [ROWS-1:0][LANES-1:0][2:0][3:0]            queue_bank;
-  logic [LANES-1:0][ROWS-1:0]                      first_row;
-  logic [LANES-1:0][ROWS-1:0]                      second_row;
+  logic [ROWS-1:0][2:0]                            row_same_bank;
+  logic [LANES-1:0][ROWS-1:0]                      x_row;
+  logic [LANES-1:0][ROWS-1:0]                      y_row;
+  logic [LANES-1:0]                                address_next;
   logic [LANES-1:0]                                first_gone;
   logic [LANES-1:0]                                second_gone;
   logic [ROWS-1:0][LANES-1:0][2:0]                 queue_clear;
@@ -177,8 +179,10 @@ module vec_dispatch
     .row_registers   (row_registers),
     .row_vd          (row_vd),
     .bank            (queue_bank),
-    .first_row       (first_row),
-    .second_row      (second_row),
+    .row_same_bank   (row_same_bank),
+    .x_row           (x_row),
+    .y_row           (y_row),
+    .address_next    (address_next),
     .clear           (queue_clear),
     .start           (queue_start),
     .claim           (queue_claim),
@@ -221,7 +225,8 @@ module vec_dispatch
     .element          (address_element),
     .index            (address_index),
     .free             (free_addresses),
-    .any_waiting      (address_any_waiting)
+    .any_waiting      (address_any_waiting),
+    .any_waiting_next (address_next)
   );
 
   // collector copies and in-place write reservations
@@ -315,8 +320,9 @@ module vec_dispatch
     .row_registers   (row_registers),
     .row_vd          (row_vd),
     .bank            (queue_bank),
-    .first_row       (first_row),
-    .second_row      (second_row),
+    .row_same_bank   (row_same_bank),
+    .x_row           (x_row),
+    .y_row           (y_row),
     .waiting         (address_waiting),
     .any_waiting     (address_any_waiting),
     .older           (address_older),

@@ -25,7 +25,8 @@ module vec_gather_unit
   output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        element,
   output logic [LANES-1:0][ADDRESS_DEPTH-1:0][6:0]        index,
   output logic [LANES-1:0][2:0]                           free,
-  output logic [LANES-1:0]                                any_waiting
+  output logic [LANES-1:0]                                any_waiting,
+  output logic [LANES-1:0]                                any_waiting_next
 );
 
   logic [LANES-1:0][ADDRESS_DEPTH-1:0]                    used_q;
@@ -52,6 +53,7 @@ module vec_gather_unit
 
   // lowest two free entries for the reads granted now
   logic [LANES-1:0][1:0][ADDRESS_DEPTH-1:0] taking;
+  logic [LANES-1:0][1:0][ADDRESS_DEPTH-1:0] unused;
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
@@ -70,6 +72,8 @@ module vec_gather_unit
           seen_two = seen_two | seen_one;
           seen_one = 1'b1;
         end
+      unused[l][0] = first;
+      unused[l][1] = second;
       taking[l][0] = allocate[l][0] ? first : '0;
       taking[l][1] = allocate[l][1] ? (allocate[l][0] ? second : first) : '0;
       for (int q = 0; q < 2; q++) begin
@@ -80,6 +84,20 @@ module vec_gather_unit
       end
     end
 
+  // an entry waits after the edge when it stays in use and its index has landed
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      any_waiting_next[l] = 1'b0;
+      for (int a = 0; a < ADDRESS_DEPTH; a++) begin
+        logic landing;
+        landing = 1'b0;
+        for (int q = 0; q < 2; q++)
+          landing = landing | (land[l][q] & (land_entry[l][q] == 2'(a)));
+        if (!(taking[l][0][a] || taking[l][1][a]))
+          any_waiting_next[l] = any_waiting_next[l] | (used_q[l][a] & ~release_entry[l][a] & (landed_q[l][a] | landing));
+      end
+    end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used_q <= '0;
@@ -87,8 +105,6 @@ module vec_gather_unit
       any_waiting_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        logic any;
-        any = 1'b0;
         for (int a = 0; a < ADDRESS_DEPTH; a++) begin
           logic landing;
           landing = 1'b0;
@@ -100,29 +116,35 @@ module vec_gather_unit
           end else begin
             used_q[l][a] <= used_q[l][a] & ~release_entry[l][a];
             landed_q[l][a] <= landed_q[l][a] | landing;
-            any = any | (used_q[l][a] & ~release_entry[l][a] & (landed_q[l][a] | landing));
           end
         end
-        any_waiting_q[l] <= any;
       end
+      any_waiting_q <= any_waiting_next;
     end
   end
 
   // an entry taken now is younger than every entry in use, and the second
-  // port's younger than the first's
+  // port's younger than the first's. Free entries load the offered reads and
+  // clear their age bits whether or not a grant takes them, because a free
+  // entry is never read, so the grant only picks which port lands first
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
       for (int a = 0; a < ADDRESS_DEPTH; a++) begin
         for (int b = 0; b < ADDRESS_DEPTH; b++)
-          if (taking[l][0][b] || taking[l][1][b])
+          if (!used_q[l][b])
             older_q[l][a][b] <= 1'b0;
+        if (unused[l][0][a]) begin
+          slot_q[l][a] <= allocate[l][0] ? allocate_slot[l][0] : allocate_slot[l][1];
+          element_q[l][a] <= allocate[l][0] ? allocate_element[l][0] : allocate_element[l][1];
+        end
+        if (unused[l][1][a]) begin
+          slot_q[l][a] <= allocate_slot[l][1];
+          element_q[l][a] <= allocate_element[l][1];
+        end
         for (int q = 0; q < 2; q++)
-          if (taking[l][q][a]) begin
-            slot_q[l][a] <= allocate_slot[l][q];
-            element_q[l][a] <= allocate_element[l][q];
+          if (taking[l][q][a])
             for (int b = 0; b < ADDRESS_DEPTH; b++)
               older_q[l][a][b] <= used_q[l][b] | (q == 1 && taking[l][0][b]);
-          end
         for (int q = 0; q < 2; q++)
           if (land[l][q] && land_entry[l][q] == 2'(a))
             index_q[l][a] <= land_index[l][q];

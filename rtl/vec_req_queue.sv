@@ -30,10 +30,12 @@ module vec_req_queue
   output logic [ROWS-1:0][2:0][4:0]             row_registers,
   output logic [ROWS-1:0][4:0]                  row_vd,
   output logic [ROWS-1:0][LANES-1:0][2:0][3:0]  bank,
+  output logic [ROWS-1:0][2:0]                  row_same_bank,
 
-  // oldest and next rows with reads left in each lane
-  output logic [LANES-1:0][ROWS-1:0]            first_row,
-  output logic [LANES-1:0][ROWS-1:0]            second_row,
+  // rows of X and Y, with the address-unit head ahead of the oldest row
+  output logic [LANES-1:0][ROWS-1:0]            x_row,
+  output logic [LANES-1:0][ROWS-1:0]            y_row,
+  input  logic [LANES-1:0]                      address_next,
 
   // grants of this cycle, at the rows as they stand before the edge
   input  logic [ROWS-1:0][LANES-1:0][2:0]       clear,
@@ -59,8 +61,11 @@ module vec_req_queue
   logic [ROWS-1:0][2:0][4:0]                       registers_q;
   logic [ROWS-1:0][4:0]                            vd_q;
   logic [ROWS-1:0][LANES-1:0][2:0][3:0]            bank_q;
+  logic [ROWS-1:0][2:0]                            same_q;
   logic [LANES-1:0][ROWS-1:0]                      first_q;
   logic [LANES-1:0][ROWS-1:0]                      second_q;
+  logic [LANES-1:0][ROWS-1:0]                      x_q;
+  logic [LANES-1:0][ROWS-1:0]                      y_q;
   logic [COUNT_BITS-1:0]                           count_q;
   logic                                            head_done_q;
   logic                                            enter;
@@ -76,8 +81,9 @@ module vec_req_queue
   assign row_registers = registers_q;
   assign row_vd = vd_q;
   assign bank = bank_q;
-  assign first_row = first_q;
-  assign second_row = second_q;
+  assign row_same_bank = same_q;
+  assign x_row = x_q;
+  assign y_row = y_q;
 
   // the head row leaves one cycle after its last read is granted
   assign ready = (count_q < COUNT_BITS'(ROWS)) | head_done_q;
@@ -102,16 +108,6 @@ module vec_req_queue
   end
 
   logic head_done_next;
-
-  always_comb begin
-    logic [2:0] next_head;
-    next_head = '0;
-    for (int l = 0; l < LANES; l++)
-      next_head = next_head | (head_done_q ? granted_pending[1][l] : granted_pending[0][l]);
-    head_done_next = (kept != '0) & (next_head == 3'b000);
-    if (kept == '0 && enter)
-      head_done_next = (group_lanes == '0);
-  end
 
   // shift and the new row
   always_ff @(posedge clk) begin
@@ -146,6 +142,9 @@ module vec_req_queue
         inplace_q[r] <= group_inplace;
         registers_q[r] <= group_registers;
         vd_q[r] <= group_vd;
+        same_q[r][0] <= group_registers[0][3:0] == group_registers[1][3:0];
+        same_q[r][1] <= group_registers[0][3:0] == group_registers[2][3:0];
+        same_q[r][2] <= group_registers[1][3:0] == group_registers[2][3:0];
         for (int l = 0; l < LANES; l++) begin
           started_q[r][l] <= 1'b0;
           element_q[r][l] <= group_elements[l];
@@ -160,6 +159,7 @@ module vec_req_queue
         inplace_q[r] <= inplace_q[r+1];
         registers_q[r] <= registers_q[r+1];
         vd_q[r] <= vd_q[r+1];
+        same_q[r] <= same_q[r+1];
         started_q[r] <= granted_started[r+1];
         element_q[r] <= element_q[r+1];
         bank_q[r] <= bank_q[r+1];
@@ -176,8 +176,9 @@ module vec_req_queue
   // the new row are found from registered state and the grants only steer
   logic [LANES-1:0][ROWS-1:0] first_next;
   logic [LANES-1:0][ROWS-1:0] second_next;
+  logic [LANES-1:0]           head_left;
 
-  always_comb
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [ROWS-1:0] live;
       logic [3:0][ROWS-1:0] oldest;
@@ -198,6 +199,7 @@ module vec_req_queue
         if (live[r] && seen != 3'd4)
           seen = seen + 3'd1;
       end
+      head_left[l] = ~live[0] | first_gone[l];
       case ({first_gone[l], second_gone[l]})
         2'b00: begin
           first_next[l] = oldest[0];
@@ -218,13 +220,26 @@ module vec_req_queue
       endcase
     end
 
+    // the head row is empty after the edge once every lane's oldest row has
+    // gone from it
+    head_done_next = (kept != '0) & (&head_left);
+    if (kept == '0 && enter)
+      head_done_next = (group_lanes == '0);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_q <= '0;
       second_q <= '0;
+      x_q <= '0;
+      y_q <= '0;
     end else begin
       first_q <= first_next;
       second_q <= second_next;
+      for (int l = 0; l < LANES; l++) begin
+        x_q[l] <= address_next[l] ? '0 : first_next[l];
+        y_q[l] <= address_next[l] ? first_next[l] : second_next[l];
+      end
     end
   end
 
