@@ -18,24 +18,40 @@ set partition [[ord::get_db] findMaster vec_part]
 set part_width [microns [$partition getWidth]]
 set part_height [microns [$partition getHeight]]
 set margin 1.08
-set south_y [snap_up $margin $m4_pitch]
-set north_y [snap_up [expr {$south_y + $part_height + $column_channel}] $m4_pitch]
+set column_height [expr {2 * $part_height + $column_channel}]
 
-# The spine is 48 um wide for its buses, wider only if the top's own cells
-# would fill more than half of it.
-set top_area 0.0
+# The top's own cells may fill half of the area left to them, and scan
+# flops are counted at their swapped size.
+set top_area [scan_swap_area]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "vec_part"} {
     set top_area [expr {$top_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set spine_height [expr {$north_y + $part_height - $south_y}]
-set spine_width [expr {max($spine_width, [snap_up [expr {$top_area / 0.5 / $spine_height}] $site_width])}]
+set top_need [expr {$top_area / 0.5}]
+
+# The spine starts at 48 um for its buses. Where the top needs more room it
+# widens, and the die keeps its aspect by adding rows of equal height north
+# and south of the columns, which hold the issue logic and the load-store
+# buffers.
+set spine_width [expr {$spine_width - $site_width}]
+while {1} {
+  set spine_width [expr {$spine_width + $site_width}]
+  set core_width [expr {2 * $part_width + $spine_width}]
+  set band [expr {max(0.0, ($core_width + 2 * $margin) / $top_aspect - 2 * $margin - $column_height) / 2.0}]
+  set room [expr {$spine_width * ($column_height + 2 * $band) + 2 * $part_width * 2 * $band}]
+  if {$room >= $top_need} {
+    break
+  }
+}
+set band [snap_up $band $row_height]
+set south_y [snap_up [expr {$margin + $band}] $m4_pitch]
+set north_y [snap_up [expr {$south_y + $part_height + $column_channel}] $m4_pitch]
 set west_x $margin
 set east_x [snap_up [expr {$west_x + $part_width + $spine_width}] $site_width]
 set core_width [snap_up [expr {$east_x + $part_width - $margin}] $site_width]
-set core_height [snap_up [expr {$north_y + $part_height - $margin}] $row_height]
+set core_height [snap_up [expr {$north_y + $part_height + $band - $margin}] $row_height]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
 puts [format "top %.3f x %.3f um (%.2f:1), spine %.2f um for %.0f um2, partitions %.3f x %.3f um" \
