@@ -4,6 +4,7 @@ package vec_arb_pkg;
 
   localparam int ADDRESS_DEPTH = 4;
   localparam int ROWS = QUEUE_DEPTH;
+  localparam int ENTRY_BITS = $clog2(COLLECTOR_DEPTH);
 
   // one read a lane offers on one of its operand ports
   typedef struct packed {
@@ -47,7 +48,7 @@ package vec_arb_pkg;
     logic                       scalar;
     logic [3:0]                 bank;
     logic [SLOT_BITS-1:0]       slot;
-    logic [COLLECTOR_DEPTH-1:0] entry;
+    logic [ENTRY_BITS-1:0]      entry;
     logic [2:0]                 operand;
     logic                       last;
     logic [6:0]                 target;

@@ -88,14 +88,10 @@ module vec_dispatch
       slot_vs3[op_slot] <= op_vs3;
       slot_scalar_en[op_slot] <= op_scalar_en;
       slot_scalar[op_slot] <= op_scalar;
+      slot_scatter[op_slot] <= op_class == CLASS_SCATTER;
+      slot_indexed[op_slot] <= (op_class == CLASS_GATHER) | (op_class == CLASS_SCATTER);
     end
   end
-
-  always_comb
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_scatter[s] = slot_class[s] == CLASS_SCATTER;
-      slot_indexed[s] = (slot_class[s] == CLASS_GATHER) | (slot_class[s] == CLASS_SCATTER);
-    end
 
   // group decode
   logic                  group_index;
@@ -421,7 +417,10 @@ module vec_dispatch
         g.scalar = o.reads[q].scalar;
         g.bank = o.reads[q].bank;
         g.slot = y ? o.y_slot : o.x_slot;
-        g.entry = y ? o.y_entry : o.x_entry;
+        g.entry = '0;
+        for (int i = 0; i < COLLECTOR_DEPTH; i++)
+          if ((y ? o.y_entry[i] : o.x_entry[i]))
+            g.entry = g.entry | ENTRY_BITS'(i);
         g.operand = o.reads[q].operand;
         g.last = ~y & complete[l];
         g.target = y ? o.y_target : o.x_target;
@@ -497,10 +496,12 @@ module vec_dispatch
         end
   end
 
-  // read crossbar, with the selects decoded into the last control stage
+  // read crossbar and collector entry, with the one-hot selects decoded into
+  // the last control stage
   port_t [PORTS-1:0]            arriving;
   logic [PORTS-1:0][BANKS-1:0]  select_bank;
   logic [PORTS-1:0][SLOTS-1:0]  select_scalar;
+  logic [PORTS-1:0][COLLECTOR_DEPTH-1:0] arriving_entry;
   logic [PORTS-1:0][31:0]       port_data;
 
   assign arriving = stage_q[READ_STAGES-1];
@@ -511,6 +512,10 @@ module vec_dispatch
         select_bank[p] <= BANKS'(1) << stage_q[READ_STAGES-2][p].bank;
       else
         select_bank[p] <= '0;
+      if (stage_q[READ_STAGES-2][p].collect)
+        arriving_entry[p] <= COLLECTOR_DEPTH'(1) << stage_q[READ_STAGES-2][p].entry;
+      else
+        arriving_entry[p] <= '0;
       if (stage_q[READ_STAGES-2][p].collect && stage_q[READ_STAGES-2][p].scalar)
         select_scalar[p] <= SLOTS'(1) << stage_q[READ_STAGES-2][p].slot;
       else
@@ -530,7 +535,7 @@ module vec_dispatch
       logic [SLOT_BITS-1:0] owner;
       owner = arriving[p].slot;
       opnd_valid[p] = arriving[p].collect;
-      opnd_entry[COLLECTOR_DEPTH*p +: COLLECTOR_DEPTH] = arriving[p].entry;
+      opnd_entry[COLLECTOR_DEPTH*p +: COLLECTOR_DEPTH] = arriving_entry[p];
       opnd_slot[3*p +: 3] = arriving[p].operand;
       opnd_last[p] = arriving[p].last;
       opnd_op[5*p +: 5] = slot_indexed[owner] ? {1'b1, INT_MOV} : {slot_class[owner] == CLASS_INT, slot_func[owner]};
