@@ -106,6 +106,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
+# Each bank draws 2 mW from M4 rails that cross it, and two M5 pairs over a
+# bank left 1.07% of drop on VSS. Over the bank columns the M5 pairs are four
+# times as dense, so that more of them tap the rails.
+set dense_pitch [expr {5.4 / 4}]
+foreach column [list $inner_x $outer_x] {
+  for {set step 1} {0.3 + $step * $dense_pitch < $core_right} {incr step} {
+    set offset [expr {0.3 + $step * $dense_pitch}]
+    set x [expr {$margin + $offset}]
+    if {$step % 4 == 0 || $x < $column + 0.5 || $x + 0.8 > $column + $bank_width} {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [format %.3f $offset] \
+      -number_of_straps 1
+  }
+}
+
 # M6 straps only between the reserved bands, one pair every 4.32 um
 set bands [m6_bands $height]
 set free_spans {}
