@@ -6,7 +6,7 @@ module vec_arb_select
   input  logic [ROWS-1:0][2:0]                    pending,
   input  logic [ROWS-1:0]                         started,
   input  logic [ROWS-1:0][6:0]                    element,
-  input  logic [ROWS-1:0][COLLECTOR_DEPTH-1:0]    entry,
+  input  logic [ROWS-1:0][ENTRY_BITS-1:0]         entry,
   input  logic [ROWS-1:0][SLOT_BITS-1:0]          row_slot,
   input  logic [ROWS-1:0]                         row_index,
   input  logic [ROWS-1:0][2:0]                    row_no_bank,
@@ -58,7 +58,7 @@ module vec_arb_select
     logic [2:0]                 pending;
     logic                       started;
     logic [6:0]                 element;
-    logic [COLLECTOR_DEPTH-1:0] entry;
+    logic [ENTRY_BITS-1:0]      entry;
     logic [SLOT_BITS-1:0]       slot;
     logic                       index;
     logic [2:0]                 no_bank;
@@ -116,19 +116,16 @@ module vec_arb_select
   logic [SLOT_BITS-1:0] head_slot;
   logic [6:0]           head_element;
   logic [6:0]           head_index;
-  logic [1:0]           head_entry;
 
   always_comb begin
     head_slot = '0;
     head_element = '0;
     head_index = '0;
-    head_entry = '0;
     for (int a = 0; a < ADDRESS_DEPTH; a++)
       if (head[a]) begin
         head_slot = head_slot | address_slot[a];
         head_element = head_element | address_element[a];
         head_index = head_index | address_index[a];
-        head_entry = head_entry | 2'(a);
       end
   end
 
@@ -266,13 +263,13 @@ module vec_arb_select
     offer.x_row = x_row;
     offer.x_address = head;
     offer.x_needs_entry = x_needs_entry;
-    offer.x_entry = x_needs_entry ? first_free : x_cell.entry;
+    offer.x_entry = x_needs_entry ? first_free : COLLECTOR_DEPTH'(x_cell.valid) << x_cell.entry;
     offer.x_slot = head_valid ? head_slot : x_cell.slot;
     offer.x_target = head_valid ? head_target : x_cell.element;
     offer.y_row = y_row;
     offer.y_index = y_cell.index;
     offer.y_needs_entry = y_needs_entry;
-    offer.y_entry = ~y_needs_entry ? y_cell.entry : (x_needs_entry & x_first.valid ? second_free : first_free);
+    offer.y_entry = ~y_needs_entry ? COLLECTOR_DEPTH'(y_cell.valid) << y_cell.entry : (x_needs_entry & x_first.valid ? second_free : first_free);
     offer.y_slot = y_cell.slot;
     offer.y_target = y_cell.element;
   end

@@ -6,7 +6,7 @@ module vec_arbiter
   input  logic [ROWS-1:0][LANES-1:0][2:0]                 pending,
   input  logic [ROWS-1:0][LANES-1:0]                      started,
   input  logic [ROWS-1:0][LANES-1:0][6:0]                 element,
-  input  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] entry,
+  input  logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0]      entry,
   input  logic [ROWS-1:0][SLOT_BITS-1:0]                  row_slot,
   input  logic [ROWS-1:0]                                 row_index,
   input  logic [ROWS-1:0][2:0]                            row_no_bank,
@@ -47,7 +47,7 @@ module vec_arbiter
     logic [ROWS-1:0][2:0]                 lane_pending;
     logic [ROWS-1:0]                      lane_started;
     logic [ROWS-1:0][6:0]                 lane_element;
-    logic [ROWS-1:0][COLLECTOR_DEPTH-1:0] lane_entry;
+    logic [ROWS-1:0][ENTRY_BITS-1:0]      lane_entry;
     logic [ROWS-1:0][2:0][3:0]            lane_bank;
 
     always_comb

@@ -131,7 +131,7 @@ module vec_dispatch
   logic [ROWS-1:0][LANES-1:0][2:0]                 queue_pending;
   logic [ROWS-1:0][LANES-1:0]                      queue_started;
   logic [ROWS-1:0][LANES-1:0][6:0]                 queue_element;
-  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] queue_entry;
+  logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0]      queue_entry;
   logic [ROWS-1:0][SLOT_BITS-1:0]                  row_slot;
   logic [ROWS-1:0]                                 row_index;
   logic [ROWS-1:0][2:0]                            row_no_bank;

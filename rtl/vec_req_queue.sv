@@ -22,7 +22,7 @@ module vec_req_queue
   output logic [ROWS-1:0][LANES-1:0][2:0]       pending,
   output logic [ROWS-1:0][LANES-1:0]            started,
   output logic [ROWS-1:0][LANES-1:0][6:0]       element,
-  output logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] entry,
+  output logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0] entry,
   output logic [ROWS-1:0][SLOT_BITS-1:0]        row_slot,
   output logic [ROWS-1:0]                       row_index,
   output logic [ROWS-1:0][2:0]                  row_no_bank,
@@ -53,7 +53,7 @@ module vec_req_queue
   logic [ROWS-1:0][LANES-1:0][2:0]                 pending_q;
   logic [ROWS-1:0][LANES-1:0]                      started_q;
   logic [ROWS-1:0][LANES-1:0][6:0]                 element_q;
-  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] entry_q;
+  logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0]      entry_q;
   logic [ROWS-1:0][SLOT_BITS-1:0]                  slot_q;
   logic [ROWS-1:0]                                 index_q;
   logic [ROWS-1:0][2:0]                            no_bank_q;
@@ -94,7 +94,7 @@ module vec_req_queue
   // only once the cell has started, so the grant reaches the started flag alone
   logic [ROWS-1:0][LANES-1:0][2:0]                 granted_pending;
   logic [ROWS-1:0][LANES-1:0]                      granted_started;
-  logic [ROWS-1:0][LANES-1:0][COLLECTOR_DEPTH-1:0] granted_entry;
+  logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0]      granted_entry;
   logic [COUNT_BITS-1:0]                           kept;
 
   always_comb begin
@@ -102,7 +102,13 @@ module vec_req_queue
       for (int l = 0; l < LANES; l++) begin
         granted_pending[r][l] = pending_q[r][l] & ~clear[r][l];
         granted_started[r][l] = started_q[r][l] | start[r][l];
-        granted_entry[r][l] = claim[r][l] ? start_entry[r][l] : entry_q[r][l];
+        granted_entry[r][l] = entry_q[r][l];
+        if (claim[r][l]) begin
+          granted_entry[r][l] = '0;
+          for (int i = 0; i < COLLECTOR_DEPTH; i++)
+            if (start_entry[r][l][i])
+              granted_entry[r][l] = granted_entry[r][l] | ENTRY_BITS'(i);
+        end
       end
     kept = count_q - COUNT_BITS'(head_done_q);
   end
