@@ -10,3 +10,9 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,vec_part,6_final,-15.5,-15.5,-7.7,0,0,7838,2317bf0
 2026-12-22,lampang_vec,6_final,0.0,0.0,-6.4,0,0,41581,59fe59e
 2026-12-22,lampang_vec,3_place,-4708.9,-9136772.4,9.5,,,68451,8c56447
+2026-12-22,vec_part,3_place,-4.4,-13.1,3.7,,,9141,13e2c5d
+2026-12-22,vec_part,6_final,5.4,0.0,6.1,0,0,9141,13e2c5d
+2026-12-22,vec_part,3_place,-12.8,-269.7,2.6,,,8787,663b908
+2026-12-22,vec_part,6_final,5.3,0.0,7.2,0,0,8787,663b908
+2026-12-22,vec_part,3_place,-12.4,-259.1,2.7,,,8787,bbd3a96
+2026-12-22,vec_part,6_final,13.2,0.0,7.6,0,0,8787,bbd3a96
