@@ -324,6 +324,21 @@ class Architecture(unittest.TestCase):
                                              xi=2, listed=1))
         self.assertEqual(result.elements, 0)
 
+    def test_status_snapshot(self):
+        model = vm.VecModel()
+        model.completed = 0x1234
+        model.partition_elements[0] = 0x5678
+        self.assertEqual(model.ring_frame(vm.ring_header(0, 0, 2), 0)[1], 0)
+        self.assertEqual(model.ring_frame(vm.ring_header(0, 0, 1), 0)[1], 0x34)
+        model.completed = 0x9900
+        self.assertEqual(model.ring_frame(vm.ring_header(0, 0, 2), 0)[1], 0x12)
+        self.assertEqual(model.ring_frame(vm.ring_header(1, 0, 1), 0)[1], 0x78)
+        model.core_reset()
+        self.assertEqual(model.ring_frame(vm.ring_header(1, 0, 2), 0)[1], 0x56)
+        model.ring_reset()
+        self.assertEqual(model.ring_frame(vm.ring_header(0, 0, 2), 0)[1], 0)
+        self.assertEqual(model.ring_frame(vm.ring_header(1, 0, 2), 0)[1], 0)
+
     def test_ring(self):
         model = vm.VecModel()
         header, data = model.ring_frame(vm.ring_header(2, 1, 0), 0xFF)

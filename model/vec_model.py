@@ -351,6 +351,7 @@ class VecModel:
         self.vregs = [[None] * ELEMENTS for _ in range(VREGS)]
         self.index = [[] for _ in range(XREGS)]
         self.ring_ctrl = [0] * NODES
+        self.snapshot = [0] * NODES
         self.completed = 0
         self.partition_elements = [0] * 4
 
@@ -443,17 +444,19 @@ class VecModel:
 
     def ring_reset(self):
         self.ring_ctrl = [0] * NODES
+        self.snapshot = [0] * NODES
 
     # configuration ring
     def read_register(self, node, register):
         if register == 0:
             return self.ring_ctrl[node]
-        if 1 <= register <= 4:
+        if register == 1:
             if node == 0:
-                count = self.completed
+                self.snapshot[node] = self.completed
             else:
-                count = self.partition_elements[NODE_PARTITION[node]]
-            return (count >> (8 * (register - 1))) & 0xFF
+                self.snapshot[node] = self.partition_elements[NODE_PARTITION[node]]
+        if 1 <= register <= 4:
+            return (self.snapshot[node] >> (8 * (register - 1))) & 0xFF
         return 0
 
     def ring_frame(self, header, data):
