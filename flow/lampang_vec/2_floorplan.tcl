@@ -33,14 +33,14 @@ set top_need [expr {$top_area / 0.5}]
 
 # The spine starts at 48 um for its buses. Where the top needs more room it
 # widens, and the die keeps its aspect by adding rows of equal height north
-# and south of the columns, which hold the issue logic and the load-store
-# buffers.
+# and south of the columns. Only the north rows take the top's cells beside
+# the spine.
 set spine_width [expr {$spine_width - $site_width}]
 while {1} {
   set spine_width [expr {$spine_width + $site_width}]
   set core_width [expr {2 * $part_width + $spine_width}]
   set band [expr {max(0.0, ($core_width + 2 * $margin) / $top_aspect - 2 * $margin - $column_height) / 2.0}]
-  set room [expr {$spine_width * ($column_height + 2 * $band) + 2 * $part_width * 2 * $band}]
+  set room [expr {$spine_width * ($column_height + 2 * $band) + 2 * $part_width * $band}]
   if {$room >= $top_need} {
     break
   }
@@ -105,6 +105,16 @@ set channel [odb::dbBlockage_create $block \
   [expr {round(($spine_middle - $sram_channel / 2.0) * $dbu)}] [expr {round($sram_y * $dbu)}] \
   [expr {round(($spine_middle + $sram_channel / 2.0) * $dbu)}] [expr {round(($sram_y + $sram_height) * $dbu)}]]
 $channel setSoft
+
+# Under the partitions the top has M7 alone, so a net from a cell in the
+# south rows beside a partition to the spine runs east-west along those
+# rows. The load-store buffers that filled them left 600 router violations
+# there, so the placer keeps the spine's logic out of them.
+foreach {low high} [list $margin [expr {$west_x + $part_width}] $east_x [expr {$width - $margin}]] {
+  set south [odb::dbBlockage_create $block [expr {round($low * $dbu)}] [expr {round($margin * $dbu)}] \
+    [expr {round($high * $dbu)}] [expr {round($south_y * $dbu)}]]
+  $south setSoft
+}
 
 # The channels between the partitions of a column carry wires, so the
 # placer keeps the spine's logic out of them.
