@@ -16,3 +16,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,vec_part,6_final,5.3,0.0,7.2,0,0,8787,663b908
 2026-12-22,vec_part,3_place,-12.4,-259.1,2.7,,,8787,bbd3a96
 2026-12-22,vec_part,6_final,13.2,0.0,7.6,0,0,8787,bbd3a96
+2026-12-22,lampang_vec,3_place,-177.0,-27406.4,8.3,,,59275,cdbd04f
+2026-12-22,lampang_vec,4_cts,0.0,0.0,5.0,,,59275,cdbd04f
+2026-12-22,lampang_vec,5_2_detail_route,-56.7,-2188.1,6.2,5004,721,59275,cdbd04f
