@@ -23,6 +23,7 @@ module lampang_vec_tb;
   localparam int PHASE_NO_GAPS = 1;
   localparam int PHASE_FIRST_CYCLE = 2;
   localparam int PHASE_MEASURE = 4;
+  localparam int PHASE_LOADS_LAST = 8;
 
   localparam int FIGURE_EW = 1;
   localparam int FIGURE_GATHER = 2;
@@ -33,6 +34,7 @@ module lampang_vec_tb;
   localparam int RING_IN_CORE_RESET = 4;
   localparam int RING_AFTER_CORE_RESET = 8;
   localparam int RING_DROPPED = 16;
+  localparam int RING_GAP = 32;
 
   localparam int TAG_IDLE = 0;
   localparam int TAG_IN_FLIGHT = 1;
@@ -141,6 +143,8 @@ module lampang_vec_tb;
   int phase_uops = 0;
   int phase_accepted = 0;
   int phase_completed = 0;
+  int phase_other_uops = 0;
+  int phase_other_completed = 0;
   int phase_elements = 0;
   int phase_first_accept = -1;
   int phase_last_completion = 0;
@@ -331,6 +335,12 @@ module lampang_vec_tb;
   end
 
   // load port
+  // in a loads-last phase no beat is offered before every other micro-op of
+  // the phase has completed, so those must issue and finish past the loads
+  function automatic bit loads_allowed();
+    return (phase_flags & PHASE_LOADS_LAST) == 0 || phase_other_completed == phase_other_uops;
+  endfunction
+
   always @(posedge core_clk) begin
     bit moved;
     moved = ls_ld_valid && ls_ld_ready && core_rst_n;
@@ -350,7 +360,7 @@ module lampang_vec_tb;
     end else if (moved || !ls_ld_valid) begin
       ls_ld_valid <= 1'b0;
       ls_ld_data <= random_bits(STREAM_LOAD);
-      if (streams_on && load_queue.size() != 0 && !chance(STREAM_LOAD, load_gap)) begin
+      if (streams_on && load_queue.size() != 0 && loads_allowed() && !chance(STREAM_LOAD, load_gap)) begin
         ls_ld_valid <= 1'b1;
         ls_ld_data <= load_queue[0];
       end
@@ -424,6 +434,7 @@ module lampang_vec_tb;
           end
           tag_state[tag] = TAG_DONE;
           phase_completed++;
+          if (tag_class[tag] != 3'd4) phase_other_completed++;
           checked_completions++;
           phase_last_completion = cycle;
         end
@@ -457,6 +468,9 @@ module lampang_vec_tb;
     ring_in_valid <= 1'b1;
     ring_in_data <= item[519:512];
     ring_last_header = ring_cycle;
+    ring_timer = 0;
+    // with a gap before the data byte the header can leave the ring first
+    if ((item[535:528] & RING_GAP) != 0) ring_expect = 1'b1;
     ring_state = RING_DATA;
   endtask
 
@@ -537,19 +551,23 @@ module lampang_vec_tb;
         end
       end
       RING_DATA: begin
-        ring_in_valid <= 1'b1;
-        ring_in_data <= ring_item[527:520];
-        ring_timer = 0;
-        if ((flags & RING_DROPPED) != 0) begin
-          ring_position++;
-          ring_state = RING_IDLE;
-          if (ring_position < ring_items.size()) begin
-            ring_item = ring_items[ring_position];
-            ring_state = RING_START;
-          end
+        if ((flags & RING_GAP) != 0 && ring_timer < int'(ring_item[63:48])) begin
+          ring_timer++;
         end else begin
-          ring_expect = 1'b1;
-          ring_state = RING_WAIT;
+          ring_in_valid <= 1'b1;
+          ring_in_data <= ring_item[527:520];
+          ring_timer = 0;
+          if ((flags & RING_DROPPED) != 0) begin
+            ring_position++;
+            ring_state = RING_IDLE;
+            if (ring_position < ring_items.size()) begin
+              ring_item = ring_items[ring_position];
+              ring_state = RING_START;
+            end
+          end else begin
+            ring_expect = 1'b1;
+            ring_state = RING_WAIT;
+          end
         end
       end
       RING_WAIT: begin
@@ -608,6 +626,8 @@ module lampang_vec_tb;
     phase_uops = 0;
     phase_accepted = 0;
     phase_completed = 0;
+    phase_other_uops = 0;
+    phase_other_completed = 0;
     phase_elements = 0;
     phase_first_accept = -1;
     phase_last_completion = 0;
@@ -633,6 +653,7 @@ module lampang_vec_tb;
           tag_class[tag] = entry[2:0];
           phase_tags.push_back(tag);
           phase_uops++;
+          if (entry[2:0] != 3'd4) phase_other_uops++;
           phase_elements += int'(entry[543:528]);
         end
         KIND_MASK: mask_queue.push_back(entry[127:0]);

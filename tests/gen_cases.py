@@ -12,7 +12,8 @@ kind (551:544), param (543:512), b (511:256), a (255:0).
                         that may take b, param[15:8] elements not checked
   kind 05 ring frame    param[7:0] header, param[15:8] data, param[23:16] flags,
                         a[7:0] header out, a[15:8] data out, a[23:16] other data
-                        allowed, a[47:32] core cycles to wait from phase start
+                        allowed, a[47:32] core cycles to wait from phase start,
+                        a[63:48] ring cycles between header and data byte
   kind 06 ring reset    param[15:0] ring cycles after the last header sent,
                         param[31:16] ring cycles held, a[47:32] as for a frame
   kind 10 phase         param[7:0] flags, param[15:8] figure, a[15:0] idle
@@ -49,6 +50,7 @@ KIND_END = 0xFF
 PHASE_NO_GAPS = 0x01
 PHASE_FIRST_CYCLE = 0x02
 PHASE_MEASURE = 0x04
+PHASE_LOADS_LAST = 0x08
 
 FIGURE_EW = 1
 FIGURE_GATHER = 2
@@ -59,6 +61,7 @@ RING_ANY_DATA = 0x02
 RING_IN_CORE_RESET = 0x04
 RING_AFTER_CORE_RESET = 0x08
 RING_DROPPED = 0x10
+RING_GAP = 0x20
 
 RECORDS_MAX = 16384
 FULL_MASK = (1 << 128) - 1
@@ -126,13 +129,14 @@ class Case:
     # phases
     def phase(self, no_gaps=False, first_cycle=False, figure=0, idle=0,
               blocked=0, uop_gap=20, mask_gap=20, load_gap=25, store_stall=25,
-              watchdog=20000):
+              watchdog=20000, loads_last=False):
         assert not self.phase_open
         if first_cycle:
             assert self.after_core_reset
         flags = ((PHASE_NO_GAPS if no_gaps else 0)
                  | (PHASE_FIRST_CYCLE if first_cycle else 0)
-                 | (PHASE_MEASURE if figure else 0))
+                 | (PHASE_MEASURE if figure else 0)
+                 | (PHASE_LOADS_LAST if loads_last else 0))
         gaps = (uop_gap | (mask_gap << 8) | (load_gap << 16)
                 | (store_stall << 24))
         a = idle | (blocked << 16) | (gaps << 32) | (watchdog << 64)
@@ -234,7 +238,7 @@ class Case:
 
     # ring
     def ring(self, node, write, register, data=0, delay=0, flags=0,
-             expected=None, other=None):
+             expected=None, other=None, gap=0):
         header = vm.ring_header(node, write, register)
         served_read = not write and node < vm.NODES and 1 <= register <= 4
         if served_read and expected is None:
@@ -242,14 +246,17 @@ class Case:
         out_header, out_data = self.model.ring_frame(header, data)
         self.ring_raw(header, data, out_header,
                       out_data if expected is None else expected,
-                      other, delay, flags)
+                      other, delay, flags, gap)
 
     def ring_raw(self, header, data, out_header, out_data, other=None,
-                 delay=0, flags=0):
+                 delay=0, flags=0, gap=0):
         assert self.phase_open
         if other is not None:
             flags |= RING_ALT
-        a = out_header | (out_data << 8) | ((other or 0) << 16) | (delay << 32)
+        if gap:
+            flags |= RING_GAP
+        a = (out_header | (out_data << 8) | ((other or 0) << 16) | (delay << 32)
+             | (gap << 48))
         self.lines.append(record(KIND_RING, header | (data << 8) | (flags << 16),
                                  a))
         self.phase_has_ring = True
@@ -327,6 +334,47 @@ def case_fp(case):
     case.phase()
     case.check_registers([1, 4, 7, 20, 21])
     case.sync()
+
+    # near cancellation: c is the rounded product, negated and with low bits
+    # changed, so the leading one of the sum falls in every block and deep
+    # into the sticky bits
+    case.phase()
+    for group in range(3):
+        first = []
+        second = []
+        third = []
+        for e in range(128):
+            a = fp_value_normal(rng)
+            b = fp_value_normal(rng)
+            product = vm.fp_op(vm.FP_FMUL, a, b, 0)
+            if (product >> 23) & 0xFF in (0, 0xFF):
+                product = a
+            c = (product ^ 0x80000000) ^ rng.getrandbits(rng.randint(0, 23))
+            if e % 4 == 3:
+                c = (c & 0x807FFFFF) | ((((c >> 23) & 0xFF) - rng.randint(1, 40)) % 254 + 1) << 23
+            first.append(a)
+            second.append(b)
+            third.append(c)
+        case.load(3 * group, first)
+        case.load(3 * group + 1, second)
+        case.load(3 * group + 2, third)
+    case.sync()
+    case.phase()
+    destination = iter(range(10, 32))
+    for group in range(3):
+        a, b, c = 3 * group, 3 * group + 1, 3 * group + 2
+        for func in (vm.FP_FMADD, vm.FP_FMSUB, vm.FP_FNMSUB, vm.FP_FNMADD):
+            case.fp(func, next(destination), a, b, c)
+        case.fp(vm.FP_FADD, next(destination), a, c)
+        case.fp(vm.FP_FSUB, next(destination), c, a)
+    case.sync()
+    case.phase()
+    case.check_registers(range(10, 28))
+    case.sync()
+
+
+def fp_value_normal(rng):
+    return (rng.getrandbits(1) << 31) | (rng.randint(64, 190) << 23) | rng.getrandbits(23)
 
 
 # integer, ignored fields and illegal micro-ops
@@ -495,6 +543,20 @@ def case_lsu(case):
     case.check_registers()
     case.sync()
 
+    # loads that wait for their beats while younger micro-ops pass them
+    case.phase(loads_last=True, load_gap=20)
+    case.load(24, [int_value(rng) for _ in range(128)])
+    for k in range(6):
+        case.integer(vm.INT_ADD + k, 8 + k, k, k + 16)
+        case.store(k)
+    case.load(25, [int_value(rng) for _ in range(128)])
+    case.integer(vm.INT_XOR, 14, 1, 2, xi=0, listed=0)
+    case.store(15)
+    case.sync()
+    case.phase()
+    case.check_registers([8, 9, 10, 11, 12, 13, 14, 24, 25])
+    case.sync()
+
 
 # masks and index registers
 
@@ -637,6 +699,19 @@ def case_ring(case):
     for node in range(vm.NODES):
         case.ring(node, 0, 1, 0)
     case.ring(0, 0, 2, 0)
+    case.sync()
+
+    # a data byte that follows its header late
+    case.phase()
+    for node in range(vm.NODES):
+        gap = 1 + 3 * node
+        case.ring(node, 1, 0, 0x03 ^ node, gap=gap)
+        case.ring(node, 0, 0, gap=gap)
+        case.ring(node, 0, 1, gap=gap)
+        case.ring(node, 0, 2, gap=gap + 1)
+        case.ring(node, 0, 5, 0x3C, gap=gap)
+    case.ring(5, 0, 1, 0x5A, gap=7)
+    case.ring(0, 1, 0, 0x00, gap=20)
     case.sync()
 
 
