@@ -1,4 +1,5 @@
 LAYOUT_TOOL := laypnr
+TOOL_VERSIONS += $(shell $(LAYOUT_TOOL) -version)
 
 # $(call layout,SETTINGS,SCRIPT,LOG): one stage of the layout flow
 define layout
