@@ -75,14 +75,16 @@ reason = "scan flops are swapped in and chains stitched during layout; the RTL t
 # from 9.28 um.
 [power]
 sources.VDD = [
-  ["M9", 9.28, 20.0], ["M9", 49.28, 20.0], ["M9", 89.28, 20.0], ["M9", 129.28, 20.0], ["M9", 169.28, 20.0], ["M9", 209.28, 20.0], ["M9", 249.28, 20.0],
-  ["M9", 9.28, 60.0], ["M9", 49.28, 60.0], ["M9", 89.28, 60.0], ["M9", 129.28, 60.0], ["M9", 169.28, 60.0], ["M9", 209.28, 60.0], ["M9", 249.28, 60.0],
-  ["M9", 9.28, 100.0], ["M9", 49.28, 100.0], ["M9", 89.28, 100.0], ["M9", 129.28, 100.0], ["M9", 169.28, 100.0], ["M9", 209.28, 100.0], ["M9", 249.28, 100.0],
-  ["M9", 9.28, 140.0], ["M9", 49.28, 140.0], ["M9", 89.28, 140.0], ["M9", 129.28, 140.0], ["M9", 169.28, 140.0], ["M9", 209.28, 140.0], ["M9", 249.28, 140.0],
+  ["M9", 9.28, 20.0], ["M9", 49.28, 20.0], ["M9", 89.28, 20.0], ["M9", 129.28, 20.0], ["M9", 169.28, 20.0], ["M9", 209.28, 20.0], ["M9", 249.28, 20.0], ["M9", 289.28, 20.0],
+  ["M9", 9.28, 60.0], ["M9", 49.28, 60.0], ["M9", 89.28, 60.0], ["M9", 129.28, 60.0], ["M9", 169.28, 60.0], ["M9", 209.28, 60.0], ["M9", 249.28, 60.0], ["M9", 289.28, 60.0],
+  ["M9", 9.28, 100.0], ["M9", 49.28, 100.0], ["M9", 89.28, 100.0], ["M9", 129.28, 100.0], ["M9", 169.28, 100.0], ["M9", 209.28, 100.0], ["M9", 249.28, 100.0], ["M9", 289.28, 100.0],
+  ["M9", 9.28, 140.0], ["M9", 49.28, 140.0], ["M9", 89.28, 140.0], ["M9", 129.28, 140.0], ["M9", 169.28, 140.0], ["M9", 209.28, 140.0], ["M9", 249.28, 140.0], ["M9", 289.28, 140.0],
+  ["M9", 9.28, 180.0], ["M9", 49.28, 180.0], ["M9", 89.28, 180.0], ["M9", 129.28, 180.0], ["M9", 169.28, 180.0], ["M9", 209.28, 180.0], ["M9", 249.28, 180.0], ["M9", 289.28, 180.0],
 ]
 sources.VSS = [
-  ["M9", 6.08, 20.0], ["M9", 46.08, 20.0], ["M9", 86.08, 20.0], ["M9", 126.08, 20.0], ["M9", 166.08, 20.0], ["M9", 206.08, 20.0], ["M9", 246.08, 20.0],
-  ["M9", 6.08, 60.0], ["M9", 46.08, 60.0], ["M9", 86.08, 60.0], ["M9", 126.08, 60.0], ["M9", 166.08, 60.0], ["M9", 206.08, 60.0], ["M9", 246.08, 60.0],
-  ["M9", 6.08, 100.0], ["M9", 46.08, 100.0], ["M9", 86.08, 100.0], ["M9", 126.08, 100.0], ["M9", 166.08, 100.0], ["M9", 206.08, 100.0], ["M9", 246.08, 100.0],
-  ["M9", 6.08, 140.0], ["M9", 46.08, 140.0], ["M9", 86.08, 140.0], ["M9", 126.08, 140.0], ["M9", 166.08, 140.0], ["M9", 206.08, 140.0], ["M9", 246.08, 140.0],
+  ["M9", 6.08, 20.0], ["M9", 46.08, 20.0], ["M9", 86.08, 20.0], ["M9", 126.08, 20.0], ["M9", 166.08, 20.0], ["M9", 206.08, 20.0], ["M9", 246.08, 20.0], ["M9", 286.08, 20.0],
+  ["M9", 6.08, 60.0], ["M9", 46.08, 60.0], ["M9", 86.08, 60.0], ["M9", 126.08, 60.0], ["M9", 166.08, 60.0], ["M9", 206.08, 60.0], ["M9", 246.08, 60.0], ["M9", 286.08, 60.0],
+  ["M9", 6.08, 100.0], ["M9", 46.08, 100.0], ["M9", 86.08, 100.0], ["M9", 126.08, 100.0], ["M9", 166.08, 100.0], ["M9", 206.08, 100.0], ["M9", 246.08, 100.0], ["M9", 286.08, 100.0],
+  ["M9", 6.08, 140.0], ["M9", 46.08, 140.0], ["M9", 86.08, 140.0], ["M9", 126.08, 140.0], ["M9", 166.08, 140.0], ["M9", 206.08, 140.0], ["M9", 246.08, 140.0], ["M9", 286.08, 140.0],
+  ["M9", 6.08, 180.0], ["M9", 46.08, 180.0], ["M9", 86.08, 180.0], ["M9", 126.08, 180.0], ["M9", 166.08, 180.0], ["M9", 206.08, 180.0], ["M9", 246.08, 180.0], ["M9", 286.08, 180.0],
 ]
