@@ -1,17 +1,9 @@
 Lampang-VEC coverage
 ====================
 
-Line and branch coverage of the RTL is measured by the simulator's own
-coverage over every run of the top-level testbench, with
-``scripts/coverage.py``. The top level counts the modules that only the top
-holds, and the partition counts the modules of ``vec_part``. The instances of
-a module, and its copies for other parameters, count as one. A branch is each
-arm of an ``if`` (an implied ``else`` included), each arm of a ``?:`` and each
-case item. The target is 90% of lines and 90% of branches at each level, and
-the script fails below it or when a build, a run or its data is missing.
-
-Measured figures
-----------------
+Line and branch coverage of the RTL is measured by the sign-off command's
+coverage check over every run of the testbench, against 90% of lines and 90%
+of branches at each level. No place in the RTL switches coverage off.
 
 .. list-table::
    :header-rows: 1
@@ -19,30 +11,20 @@ Measured figures
    * - Level
      - Lines
      - Branches
+     - Run
    * - ``lampang_vec``
-     - 100.0% (1,064 of 1,064)
-     - 100.0% (324 of 324)
+     - 100% (1,447 of 1,447)
+     - 100% (530 of 530)
+     - whole sign-off of the top, layout of commit df5269a
    * - ``vec_part``
-     - 99.2% (383 of 386)
-     - 99.4% (155 of 156)
+     - 100% (383 of 383)
+     - 100% (169 of 169)
+     - whole sign-off of the partition, commit df5269a
 
-The figures are the same with the case files before and after the bench's
-loads-last, ring-gap and near-cancellation cases were added. Those cases
-reach no new line or branch, and were written against surviving mutants.
+The check leaves out one point in constant functions or in code that
+constants switch off, at each level. The reset branch of ``vec_sync`` is such
+code, because every instance ties its reset high so that each side of the
+ring handshake keeps the other side's level through a reset.
 
-Unreachable code
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Module
-     - Lines
-     - Reason
-   * - ``vec_sync``
-     - the reset branch (``if (!rst_n)`` and its two assignments)
-     - every instance ties ``rst_n`` high, because the handshake's
-       synchronizers must keep the other side's level through a reset
-
-No line or branch is excluded from the figures. The list above stands for
-the only points that were not reached.
+The bench's loads-last, ring-gap and near-cancellation cases were written
+against surviving mutants and reach no new line or branch.
