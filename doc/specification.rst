@@ -583,3 +583,10 @@ The micro-op and mask ports accept a transfer at the first edge that samples
 their reset high again, and the ring accepts a frame in the first ring cycle
 after the ring reset ends. The load port accepts the beats of a load
 micro-op issued after the reset, and is not ready before one is issued.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``62c4cf4``. Both levels reach 100% of lines and
+branches over the testbench's runs. A later change to the RTL needs a reason
+from a sign-off report, a review finding or a failing test.
