@@ -19,3 +19,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,lampang_vec,3_place,-177.0,-27406.4,8.3,,,59275,cdbd04f
 2026-12-22,lampang_vec,4_cts,0.0,0.0,5.0,,,59275,cdbd04f
 2026-12-22,lampang_vec,5_2_detail_route,-56.7,-2188.1,6.2,5004,721,59275,cdbd04f
+2026-12-22,lampang_vec,3_place,-71.3,-13275.0,8.4,,,61626,df5269a
+2026-12-22,lampang_vec,6_final,0.0,0.0,7.2,0,0,61626,df5269a
+2026-12-22,lampang_vec,5_2_detail_route,,,,,984,61626,f15c8aa+M6 straps (not kept)
