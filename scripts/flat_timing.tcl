@@ -189,9 +189,25 @@ foreach port $ports {
 }
 
 # skew between port registers
-set names [lsort [dict keys $groups]]
+# The clock tree is the same in every mode, and with scan_en held high the
+# ports reach no register but through the scan muxes' disabled data arcs,
+# so the port registers are judged in func alone.
+set names {}
+if {$mode eq "func"} {
+  set names [lsort [dict keys $groups]]
+  foreach instance $partitions {
+    if {$instance ni $names} {
+      error "no port register of $instance was found"
+    }
+  }
+}
 foreach group $names {
   set arrivals [dict values [dict get $groups $group]]
+  foreach arrival $arrivals {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "a port register of $group has no clock arrival ($arrival)"
+    }
+  }
   set low($group) [tcl::mathfunc::min {*}$arrivals]
   set high($group) [tcl::mathfunc::max {*}$arrivals]
   figure flat_port_clock_${group} _ps [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -209,7 +225,9 @@ foreach one $names {
     }
   }
 }
-figure flat_port_skew_between _ps $between
+if {[llength $names]} {
+  figure flat_port_skew_between _ps $between
+}
 if {$between > $between_limit} {
   miss "port registers of $pair lie [format %.1f $between] ps apart (at most $between_limit)"
 }
