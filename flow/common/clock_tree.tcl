@@ -60,8 +60,10 @@ proc reattach_macro_clocks {detached} {
     if {$upper ne "" && [$upper findITerm A] ne "NULL"} {
       set parent [[$upper findITerm A] getNet]
     }
-    # by the clock pins, in the rows between the two rows of banks
-    set location [list [microns [expr {[$box xMin] - 1000}]] [microns $y]]
+    # beside the driver of that net, so that the long wire to the bank hangs
+    # on the new buffer and not on the tree
+    set driver [driving_inst $parent]
+    set location [list [microns [lindex [$driver getLocation] 0]] [microns [lindex [$driver getLocation] 1]]]
     foreach item $pins {
       set iterm [lindex $item 0]
       $iterm connect $parent
