@@ -372,9 +372,152 @@ def case_fp(case):
     case.check_registers(range(10, 28))
     case.sync()
 
+    # rounding at every alignment: b is 2^d above a, with d = 16*half + e//8
+    # so that each lane sees every d from 0 to 31, and the bits of a below
+    # the last place of b form a tie or a guard with one sticky bit
+    case.phase()
+    for pattern in range(4):
+        for half in range(2):
+            small, large = rounding_operands(rng, pattern, half)
+            register = 2 * (2 * pattern + half)
+            case.load(register, small)
+            case.load(register + 1, large)
+    case.sync()
+    case.phase()
+    for pair in range(8):
+        case.fp(vm.FP_FADD, 16 + pair, 2 * pair, 2 * pair + 1)
+        case.fp(vm.FP_FSUB, 24 + pair, 2 * pair + 1, 2 * pair)
+    case.sync()
+    case.phase()
+    case.check_registers(range(16, 32))
+    case.sync()
+
+    # cancellation down to every bit of the 48-bit product: the leading one
+    # of a*b + c lands at bit t = 16*group + e//8, with the sum of either
+    # sign, and with the bits below t random or clear
+    for exact in range(2):
+        case.phase()
+        for group in range(3):
+            for negative in range(2):
+                register = 6 * group + 3 * negative
+                columns = zip(*(cancelling_operands(rng, 16 * group + e // 8, negative, exact)
+                                for e in range(128)))
+                for offset, values in enumerate(columns):
+                    case.load(register + offset, list(values))
+        case.sync()
+        case.phase()
+        destination = iter(range(18, 30))
+        for triple in range(6):
+            a, b, c = 3 * triple, 3 * triple + 1, 3 * triple + 2
+            case.fp(vm.FP_FMADD, next(destination), a, b, c)
+            case.fp(vm.FP_FNMADD, next(destination), a, b, c)
+        case.sync()
+        case.phase()
+        case.check_registers(range(18, 30))
+        case.sync()
+
 
 def fp_value_normal(rng):
     return (rng.getrandbits(1) << 31) | (rng.randint(64, 190) << 23) | rng.getrandbits(23)
+
+
+def rounding_operands(rng, pattern, half):
+    """Return a and b for a + b, b being 2^d larger.
+
+    pattern 0 is a tie to an even result, 1 a tie to an odd one, 2 a guard bit
+    with the next bit below it, 3 a guard bit with the lowest bit of a.
+    """
+    small = []
+    large = []
+    for e in range(128):
+        distance = 16 * half + e // 8
+        sign = rng.getrandbits(1) << 31
+        exponent = rng.randint(90, 110)
+        below = min(distance, 23)
+        fraction = rng.getrandbits(23) & ~((1 << below) - 1)
+        if distance <= 22:
+            fraction &= ~(1 << distance)
+        if 1 <= distance <= 23:
+            fraction |= 1 << (distance - 1)
+        if distance >= 2 and pattern == 2:
+            fraction |= 1 << (distance - 2)
+        if distance >= 2 and pattern == 3:
+            fraction |= 1
+        aligned = ((fraction | 1 << 23) >> distance) & 1 if distance <= 23 else 0
+        last = aligned ^ (1 if pattern == 1 else 0)
+        small.append(sign | (exponent << 23) | fraction)
+        large.append(sign | ((exponent + distance) << 23) | (rng.getrandbits(23) & ~1) | last)
+    return small, large
+
+
+def cancelling_operands(rng, top, negative, exact):
+    """Return a, b and c for which a*b + c keeps only the low bits of P.
+
+    P = ma*mb is the 48-bit mantissa product and C the magnitude of c on the
+    same scale. P - C lies in [2^top, 2^(top+1)), or C - P does when negative
+    is set, so the leading one of the sum is bit top of P. With exact set the
+    difference is 2^top itself.
+    """
+    top = min(top, 45 if exact else 46)
+    while True:
+        if top >= 23:
+            if exact:
+                low = rng.randint(top - 23, 23)
+                ma = power_multiple(rng, low)
+                mb = power_multiple(rng, top - low)
+            else:
+                ma = (1 << 23) | rng.getrandbits(23)
+                mb = (1 << 23) | rng.getrandbits(23)
+            product = ma * mb
+            if (product >> top) & 1 != (1 if exact or not negative else 0):
+                continue
+            addend = (product >> (top + 1)) + negative << (top + 1)
+        elif not negative:
+            if exact:
+                k = 1 << rng.randint(0, top)
+                m = (1 << top) // k
+            else:
+                k = rng.randint(1, 1 << (top // 2 + 1))
+                low = -(-(1 << top) // k)
+                high = ((2 << top) - 1) // k
+                if low > high:
+                    continue
+                m = rng.randint(low, high)
+            if m >= 1 << 23:
+                continue
+            ma, mb = (1 << 23) + k, (1 << 23) + m
+            product = ma * mb
+            addend = product - k * m
+        else:
+            if exact and top >= 1:
+                k = 1 << top
+                m = (1 << (23 - top)) - 1
+            else:
+                k = rng.randint(2, 1 << 13)
+                m = ((1 << 23) - (1 << top)) // k
+            if not (1 << top) <= (1 << 23) - k * m < (2 << top) or k + m + 1 >= 1 << 23:
+                continue
+            ma, mb = (1 << 23) + k, (1 << 23) + m
+            product = ma * mb
+            addend = product + (1 << 23) - k * m
+        if addend == 0:
+            continue
+        shift = addend.bit_length() - 24
+        if shift < 0 or addend & ((1 << shift) - 1):
+            continue
+        exponent_a = rng.randint(110, 140)
+        exponent_b = rng.randint(110, 140)
+        exponent_c = exponent_a + exponent_b - 150 + shift
+        sign = rng.getrandbits(1)
+        a = (sign << 31) | (exponent_a << 23) | (ma & 0x7FFFFF)
+        b = (exponent_b << 23) | (mb & 0x7FFFFF)
+        c = ((sign ^ 1) << 31) | (exponent_c << 23) | ((addend >> shift) & 0x7FFFFF)
+        return a, b, c
+
+
+def power_multiple(rng, low):
+    """Return a 24-bit mantissa whose lowest set bit is bit low."""
+    return (((1 << 23) | rng.getrandbits(23)) & ~((2 << low) - 1)) | (1 << low)
 
 
 # integer, ignored fields and illegal micro-ops
