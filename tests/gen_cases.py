@@ -1005,6 +1005,36 @@ def case_ring_reset(case):
         case.ring(node, 0, 0)
     case.sync()
 
+    # a ring reset clears the snapshot that STAT1 to STAT3 return, even when
+    # the last handshake before it carried a snapshot
+    assert case.model.partition_elements[0] >> 8, "partition count below 256"
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 1)
+        case.ring(node, 0, 2)
+    case.ring_reset(after=0, length=3)
+    for node in range(vm.NODES):
+        for register in (2, 3, 4):
+            case.ring(node, 0, register)
+    case.sync()
+
+    # a core reset that begins while a status read is acknowledged holds the
+    # acknowledge, and a ring reset inside it must still clear the snapshot.
+    # the delays step across the few cycles in which the acknowledge is high.
+    for delay in range(12, 33, 4):
+        case.phase()
+        for k in range(10):
+            case.integer(vm.INT_ADD, 20 + k % 8, k % 8, 8 + k % 8)
+        case.sync()
+        count = case.model.partition_elements[0]
+        assert count >> 8, "partition count below 256"
+        case.phase()
+        case.ring(1, 0, 1, expected=count & 0xFF, other=0)
+        case.ring_reset(after=0, length=3)
+        for register in (2, 3, 4):
+            case.ring(1, 0, register)
+        case.core_reset(delay=delay, length=200)
+
 
 # review cases and the scoreboard
 
