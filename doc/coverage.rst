@@ -26,5 +26,42 @@ constants switch off, at each level. The reset branch of ``vec_sync`` is such
 code, because every instance ties its reset high so that each side of the
 ring handshake keeps the other side's level through a reset.
 
-The bench's loads-last, ring-gap and near-cancellation cases were written
-against surviving mutants and reach no new line or branch.
+The bench's loads-last, ring-gap, near-cancellation, rounding-alignment,
+full-cancellation and snapshot-clearing cases were written against surviving
+mutants and reach no new line or branch.
+
+Mutants
+-------
+
+The partition is mutated in place as ``u_part_nw`` and judged at the top's
+ports only. The partition survivors below change a partition output that the
+top never uses, so no test at the top's ports can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Why the top's ports cannot show it
+   * - collector entries 3 to 7 (operand writes)
+     - The arbiter serves at most two partly collected elements a lane (those
+       of X and Y), and an address-unit read takes and frees its entry in the
+       same cycle, so the collector copy hands out entries 0 to 2 only. A
+       probe over all twelve runs saw no other entry.
+   * - collector issue select when only port 1 completes
+     - The top raises ``opnd_last`` on both ports when X's two reads complete
+       an element, and Y never completes one, so the completing operand never
+       arrives on port 1 alone.
+   * - bank read register in a cycle without a read
+     - The read crossbar and the store beat capture take ``bank_rd_data`` only
+       in the cycle after they enabled that bank's read.
+   * - leading zeros of the lowest sum block with a carry-in of 0
+     - That count is used only for a positive sum whose forward carry-in is 0,
+       that is an addition or a subtraction with the addend partly below the
+       frame. The product's leading one is then at bit 32 or above.
+   * - lane clock force in the clock gate enable
+     - The gate closes only while the lane holds no element, and the top
+       takes results only with ``res_valid``.
+   * - loaded synchronizer of the ring node held low
+     - The ring side then starts a handshake whenever it is idle, which
+       delays frames by a handshake and reloads the core copies with
+       unchanged values. No ring latency is specified.
