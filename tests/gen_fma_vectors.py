@@ -158,6 +158,13 @@ def directed():
     yield FMSUB, 0x80000019, 0xEAEB5850, 0x80000AD8
     yield FMADD, 0x6A751D80, 0x000000A9, 0x8000006B
 
+    # sticky and leading-zero positions that random operands seldom reach: a
+    # tie 22 places below the addend's top, a guard with the bit below it 19
+    # places down, and cancellation that leaves bit 12 of the product
+    yield FADD, 0x3FA00000, 0x4A800000, 0
+    yield FADD, 0x3F860000, 0x49000000, 0
+    yield FMADD, 0x3F800040, 0x3F800060, 0xBF8000A0
+
 
 def random_value(rng):
     choice = rng.random()
