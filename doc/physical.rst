@@ -69,8 +69,18 @@ Power
 -----
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
-on the M6 straps between the reserved bands. The top adds M7 straps that land
-on those pins, and M8 and M9 straps over the whole die. For drop analysis
+on the M6 straps between the reserved bands. The top has its own rails and M5
+straps every 5.4 um in its rows. M5 and M7 both run north-south, so M6 pairs
+every 4.32 um carry the rows' current up to M7. They stay clear of the
+partitions' pins, of their reserved bands and of the channel between the
+columns, where the west ports are. M7 pairs land on the partitions' pins,
+every 10.8 um over the spine and every 2.7 um over the partitions, whose
+current otherwise runs too far along their M6 pins, and the M6 to M7 vias
+are arrays at a 78 nm cut pitch, the least that keeps the deck's 45 nm
+between cuts. Over the index SRAMs the
+M5 pairs are four times as dense. M8 and M9 carry no signals and are nearly
+all supply: straps of 1.5 um every 5 um for each net, within the deck's
+2 um width limit. For drop analysis
 the chip's grid above M9 is modelled as feed points on the M9 straps every
 40 um for each net. Each SRAM counts 2.0 mW. The 3% drop limit per rail is
 shared out as 1.0% inside a partition and 2.0% from the feed points to the
@@ -84,8 +94,10 @@ the four partition clock pins, its own registers and the two index SRAMs.
 Each partition has its own tree on LVT buffers, and the top's tree is
 balanced to the insertion delay in the partition's timing view. The bank
 macros come off the tree while it is built, and each of their clock pins then
-gets a buffer of its own, two levels above the leaf of the nearest ungated
-register.
+gets a buffer of its own, fed two levels above the leaf of the nearest
+ungated register and placed beside the tree buffer that drives that level.
+Placed by the macro's pin instead, the buffer hung its long input wire on the
+tree and made the bank interface's registers late by 40 ps.
 
 Skew targets are 30 ps within a level and 60 ps between the port registers
 of two partitions, or of a partition and the spine. ``ring_clk`` enters on

@@ -71,15 +71,15 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched during layout; the RTL ties scan_out low"
 
 # Feed points stand for the chip's grid above M9: one every 40 um on the M9
-# straps of each net, whose centres lie 20 um apart, VSS from 6.08 um and VDD
-# from 9.28 um.
+# straps of each net, VSS on those centred at 6.08 um and VDD on those at
+# 8.58 um.
 [power]
 sources.VDD = [
-  ["M9", 9.28, 20.0], ["M9", 49.28, 20.0], ["M9", 89.28, 20.0], ["M9", 129.28, 20.0], ["M9", 169.28, 20.0], ["M9", 209.28, 20.0], ["M9", 249.28, 20.0], ["M9", 289.28, 20.0],
-  ["M9", 9.28, 60.0], ["M9", 49.28, 60.0], ["M9", 89.28, 60.0], ["M9", 129.28, 60.0], ["M9", 169.28, 60.0], ["M9", 209.28, 60.0], ["M9", 249.28, 60.0], ["M9", 289.28, 60.0],
-  ["M9", 9.28, 100.0], ["M9", 49.28, 100.0], ["M9", 89.28, 100.0], ["M9", 129.28, 100.0], ["M9", 169.28, 100.0], ["M9", 209.28, 100.0], ["M9", 249.28, 100.0], ["M9", 289.28, 100.0],
-  ["M9", 9.28, 140.0], ["M9", 49.28, 140.0], ["M9", 89.28, 140.0], ["M9", 129.28, 140.0], ["M9", 169.28, 140.0], ["M9", 209.28, 140.0], ["M9", 249.28, 140.0], ["M9", 289.28, 140.0],
-  ["M9", 9.28, 180.0], ["M9", 49.28, 180.0], ["M9", 89.28, 180.0], ["M9", 129.28, 180.0], ["M9", 169.28, 180.0], ["M9", 209.28, 180.0], ["M9", 249.28, 180.0], ["M9", 289.28, 180.0],
+  ["M9", 8.58, 20.0], ["M9", 48.58, 20.0], ["M9", 88.58, 20.0], ["M9", 128.58, 20.0], ["M9", 168.58, 20.0], ["M9", 208.58, 20.0], ["M9", 248.58, 20.0], ["M9", 288.58, 20.0],
+  ["M9", 8.58, 60.0], ["M9", 48.58, 60.0], ["M9", 88.58, 60.0], ["M9", 128.58, 60.0], ["M9", 168.58, 60.0], ["M9", 208.58, 60.0], ["M9", 248.58, 60.0], ["M9", 288.58, 60.0],
+  ["M9", 8.58, 100.0], ["M9", 48.58, 100.0], ["M9", 88.58, 100.0], ["M9", 128.58, 100.0], ["M9", 168.58, 100.0], ["M9", 208.58, 100.0], ["M9", 248.58, 100.0], ["M9", 288.58, 100.0],
+  ["M9", 8.58, 140.0], ["M9", 48.58, 140.0], ["M9", 88.58, 140.0], ["M9", 128.58, 140.0], ["M9", 168.58, 140.0], ["M9", 208.58, 140.0], ["M9", 248.58, 140.0], ["M9", 288.58, 140.0],
+  ["M9", 8.58, 180.0], ["M9", 48.58, 180.0], ["M9", 88.58, 180.0], ["M9", 128.58, 180.0], ["M9", 168.58, 180.0], ["M9", 208.58, 180.0], ["M9", 248.58, 180.0], ["M9", 288.58, 180.0],
 ]
 sources.VSS = [
   ["M9", 6.08, 20.0], ["M9", 46.08, 20.0], ["M9", 86.08, 20.0], ["M9", 126.08, 20.0], ["M9", 166.08, 20.0], ["M9", 206.08, 20.0], ["M9", 246.08, 20.0], ["M9", 286.08, 20.0],

@@ -146,16 +146,112 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 pairs carry the M5 straps of the top's rows up to M7, since M5 and M7
+# both run north-south and meet no via of their own. A pair that fell on a
+# partition's M6 supply pin of the same net would run on over the partition
+# and double its vias to M7, one in a partition's reserved M6 band would
+# run over the partition and take the top's bus tracks, and one in the
+# channel between the partitions would cross the west ports, so pairs keep
+# clear of all three.
+set m6 [$tech findLayer M6]
+set busy {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vec_part"} {
+    continue
+  }
+  set transform [odb::dbTransform [$inst getOrient] [$inst getLocation]]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m6} {
+          continue
+        }
+        set box [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $box
+        lappend busy [list [microns [$box yMin]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+if {[llength $busy] == 0} {
+  error "no M6 supply pin found on the partitions"
+}
+lappend busy [list [expr {$south_y + $part_height}] $north_y]
+foreach column_y [list $south_y $north_y] {
+  foreach band [m6_bands $part_height] {
+    lappend busy [list [expr {$column_y + [lindex $band 0]}] [expr {$column_y + [lindex $band 1]}]]
+  }
+}
+set strap_pitch 4.32
+set strap_pair 0.672
+set strap_clearance 0.3
+set pairs 0
+set pair_ys {}
+for {set y [expr {$margin + 1.0}]} {$y + $strap_pair < $height - $margin - 1.0} {set y [expr {$y + $strap_pitch / 20.0}]} {
+  set clear 1
+  foreach span $busy {
+    if {$y - $strap_clearance < [lindex $span 1] && $y + $strap_pair + $strap_clearance > [lindex $span 0]} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear || [info exists last_pair] && $y - $last_pair < $strap_pitch - 1e-6} {
+    continue
+  }
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+    -offset [format %.3f [expr {$y - $margin}]] -number_of_straps 1
+  set last_pair $y
+  lappend pair_ys [format %.3f $y]
+  incr pairs
+}
+puts "top M6 pairs: $pairs at $pair_ys"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+
+# A partition's current reaches M7 along its M6 pins, which read 0.38 ohm a
+# square, and with pairs 10.8 um apart that path alone dropped 3% at the
+# partitions' centres. Over the partitions the M7 pairs are four times as
+# dense, and the spine keeps its M7 tracks for the buses.
+foreach column [list $west_x $east_x] {
+  for {set step 1} {$margin + 2.0 + $step * 2.7 < $width} {incr step} {
+    set x [expr {$margin + 2.0 + $step * 2.7}]
+    if {$step % 4 == 0 || $x - 0.272 < $column + 1.0 || $x + 1.008 > $column + $part_width - 1.0} {
+      continue
+    }
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 \
+      -offset [format %.3f [expr {$x - $margin}]] -number_of_straps 1
+  }
+}
+
+# Each index SRAM draws 2 mW from its M4 pins, which meet the M5 straps alone,
+# so over the SRAMs the M5 pairs are four times as dense.
+foreach name $srams {
+  set sram_x [microns [[[$block findInst $name] getBBox] xMin]]
+  for {set x [expr {$margin + 0.3}]} {$x < $sram_x + $sram_width} {set x [expr {$x + 5.4 / 4}]} {
+    if {abs(fmod($x - $margin - 0.3 + 0.01, 5.4)) < 0.02 || $x < $sram_x + 0.5 || $x + 0.8 > $sram_x + $sram_width} {
+      continue
+    }
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+      -offset [format %.3f [expr {$x - $margin}]] -number_of_straps 1
+  }
+}
+
+# M8 and M9 carry no signals, so they are nearly all supply: the feed points
+# lie 40 um apart, and M9 reads 0.4 ohm a square. The deck allows straps of
+# 2 um at most, 1 um apart.
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.456 0.456}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vec_part
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
