@@ -122,7 +122,9 @@ TOP_PICTURE_DEF ?= $(TOP)/6_final.def
 picture-part: $(PART_PICTURE_DEF)
 	DEF=$< IMAGE=$(PART)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
 	  > $(PART)/picture.log 2>&1 || { tail -20 $(PART)/picture.log; exit 1; }
+	convert $(PART)/layout.png -resize 1000x doc/images/vec_part.png
 
 picture-top: $(TOP_PICTURE_DEF) $(PART)/vec_part.lef
-	DEF=$< BLOCK_LEFS=$(PART)/vec_part.lef IMAGE=$(TOP)/layout.png QT_QPA_PLATFORM=offscreen \
+	DEF=$< BLOCK_LEFS=$(PART)/vec_part.lef HIDE_SUPPLY=1 IMAGE=$(TOP)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+	convert $(TOP)/layout.png -resize 1000x doc/images/lampang_vec.png

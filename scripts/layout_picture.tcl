@@ -13,12 +13,9 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/V*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution [expr {[ord::get_die_area] ne "" ? 0.1 : 0.1}] $::env(IMAGE)
+# the top's supply mesh would cover everything below it
+set options {}
+if {[info exists ::env(HIDE_SUPPLY)]} {
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
+save_image -resolution 0.1 {*}$options $::env(IMAGE)
