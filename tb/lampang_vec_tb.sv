@@ -161,6 +161,7 @@ module lampang_vec_tb;
   logic [1:0] tag_status [TAGS];
   int tag_elements [TAGS];
   logic [2:0] tag_class [TAGS];
+  int tag_overtakes [TAGS];
   int load_beats_owed = 0;
 
   // reporting
@@ -432,6 +433,10 @@ module lampang_vec_tb;
             fail($sformatf("completion of tag %0d: expected status %0d, seen %0d",
                            tag, tag_status[tag], sq_cpl_data[15:14]));
           end
+          if (tag_overtakes[tag] >= 0 && tag_state[tag_overtakes[tag]] == TAG_DONE) begin
+            fail($sformatf("completion of tag %0d came after that of tag %0d, which it must overtake",
+                           tag, tag_overtakes[tag]));
+          end
           tag_state[tag] = TAG_DONE;
           phase_completed++;
           if (tag_class[tag] != 3'd4) phase_other_completed++;
@@ -651,6 +656,7 @@ module lampang_vec_tb;
           tag_status[tag] = entry[513:512];
           tag_elements[tag] = int'(entry[543:528]);
           tag_class[tag] = entry[2:0];
+          tag_overtakes[tag] = entry[270] ? int'(entry[269:256]) : -1;
           phase_tags.push_back(tag);
           phase_uops++;
           if (entry[2:0] != 3'd4) phase_other_uops++;

@@ -5,7 +5,8 @@ Each file is read by $readmemh into 552-bit records, one a line:
 kind (551:544), param (543:512), b (511:256), a (255:0).
 
   kind 01 micro-op      a[63:0] micro-op, a[95:64] scalar, param[1:0] status,
-                        param[31:16] elements processed
+                        param[31:16] elements processed, b[14] set when it must
+                        complete before the micro-op of tag b[13:0]
   kind 02 mask          a[127:0]
   kind 03 load beat     a
   kind 04 store beat    a expected, b other allowed value, param[7:0] elements
@@ -164,7 +165,8 @@ class Case:
 
     # micro-ops
     def uop(self, cls, func=0, vd=0, vs1=0, vs2=0, vs3=0, xi=0, listed=0,
-            scalar=0, scalar_value=0, reserved=0, mask=None, load_data=None):
+            scalar=0, scalar_value=0, reserved=0, mask=None, load_data=None,
+            overtakes=None):
         assert self.phase_open
         tag = self.tag
         self.tag += 1
@@ -174,8 +176,9 @@ class Case:
         result = self.model.execute(word, scalar_value, mask, load_data)
         self.phase_uops.append(result.uop)
         param = result.status | (result.elements << 16)
+        older = 0 if overtakes is None else (1 << 14) | overtakes.uop.tag
         self.lines.append(record(KIND_UOP, param,
-                                 word | ((scalar_value & vm.MASK32) << 64)))
+                                 word | ((scalar_value & vm.MASK32) << 64), older))
         if result.status == vm.STATUS_DONE:
             if cls == vm.CLASS_MASK:
                 self.lines.append(record(KIND_MASK, 0, mask))
@@ -955,6 +958,22 @@ def case_core_reset(case):
     case.ring(1, 0, 0)
     case.sync()
 
+    # hold set well before ten core resets at stepped delays, each of which
+    # must reload it
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.sync()
+    for delay in range(8, 36, 3):
+        case.phase()
+        case.core_reset(delay=delay, length=10)
+    case.phase(idle=200, blocked=300)
+    case.integer(vm.INT_SUB, 31, 3, 4)
+    case.ring(0, 1, 0, 0x00, delay=300)
+    case.sync()
+    case.phase()
+    case.check_registers([30, 31])
+    case.sync()
+
 
 # ring reset
 
@@ -1109,6 +1128,27 @@ def case_hazards(case):
     case.sync()
     case.phase()
     case.check_registers()
+    case.sync()
+
+    # A mask load reads no vector register, so it issues right behind a dense
+    # operation that writes the register named in its unused fields. An empty
+    # mask compresses in 1 cycle and a full one in 17, while 128 elements need
+    # at least 16 cycles of grants (24 with three sources) and 10 more to reach
+    # their banks, so the mask load must complete first. The older operation
+    # waits at the head on a read after write, so that the mask load is queued
+    # behind it when it issues.
+    case.phase(no_gaps=True)
+    case.integer(vm.INT_ADD, 20, 1, 2)
+    older = case.fp(vm.FP_FADD, 21, 20, 3)
+    case.mask_load(5, 0, vs1=21, overtakes=older)
+    case.sync()
+    case.phase(no_gaps=True)
+    case.integer(vm.INT_SUB, 22, 4, 5)
+    older = case.fp(vm.FP_FMADD, 23, 22, 6, 7)
+    case.mask_load(6, FULL_MASK, vd=23, vs1=23, vs2=23, vs3=23, overtakes=older)
+    case.sync()
+    case.phase()
+    case.check_registers([20, 21, 22, 23])
     case.sync()
 
 
