@@ -27,8 +27,9 @@ code, because every instance ties its reset high so that each side of the
 ring handshake keeps the other side's level through a reset.
 
 The bench's loads-last, ring-gap, near-cancellation, rounding-alignment,
-full-cancellation and snapshot-clearing cases were written against surviving
-mutants and reach no new line or branch.
+full-cancellation, snapshot-clearing, mask-load overtaking and repeated
+hold-reload cases were written against surviving mutants and reach no new
+line or branch.
 
 Mutants
 -------
@@ -65,3 +66,10 @@ top never uses, so no test at the top's ports can catch them.
      - The ring side then starts a handshake whenever it is idle, which
        delays frames by a handshake and reloads the core copies with
        unchanged values. No ring latency is specified.
+
+Three survivors of the top's own draw are of the same kinds. An operation bit
+read from a partition's collector entry above 2, and a lane clock gate held
+open, change nothing at the ports for the reasons in the table. In the
+collector copy, an entry above 2 whose busy bit is cleared in every cycle is
+never handed out, because the lowest free entry is always taken and entries 0
+to 2 are enough.
