@@ -22,3 +22,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,lampang_vec,3_place,-71.3,-13275.0,8.4,,,61626,df5269a
 2026-12-22,lampang_vec,6_final,0.0,0.0,7.2,0,0,61626,df5269a
 2026-12-22,lampang_vec,5_2_detail_route,,,,,984,61626,f15c8aa+M6 straps (not kept)
+2026-12-22,vec_part,6_final,10.6,0.0,8.6,0,0,8787,ec8b2e7
+2026-12-22,lampang_vec,5_2_detail_route,,,,,1888,61626,04e9056+M6 pairs over partition pins (not kept)
+2026-12-22,lampang_vec,3_place,-187.4,-61498.2,8.6,,,61626,e9c9566
