@@ -159,11 +159,24 @@ Project checks on these runs
      - pass
 
 The floorplan figures give SLVT shares of 27.6% (partition) and 31.3% (top)
-against 35%, and a partition utilization of 54.3%. The top's mutants were
-run on the bench of ``1a21561``; the tests added for the partition did not
-reach the top's survivors, which act on a false stall in the scoreboard, a
-collector-copy entry that is never freed, the ring master's loaded
-synchronizer, an unused collector entry and a lane clock held on.
+against 35%, and a partition utilization of 54.3%. The top's whole run
+drew its mutants on the bench of ``1a21561`` (83.3%). Two tests were then
+added for its survivors: a mask load that must overtake the dense operation
+ahead of it, which catches a false hazard in the scoreboard, and the hold
+bit read back after ten core resets at stepped delays, which catches the
+ring master's inverted loaded synchronizer. A mutant run of the top on the
+tree of ``764812d`` then caught 27 of 30 (90%) and 14 of 20 of the control
+draw (70%):
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 451 s
+           fail pending/*: nothing fails under the pending row
+           lampang_vec:mutants: remove the row
+
+The row is removed. The three survivors left (a collector entry above 2 in
+the partition and in the top's copy, and the lane clock gate held open) are
+not observable at the ports, as the coverage notes explain.
 
 .. image:: ../doc/images/lampang_vec.png
    :width: 600
