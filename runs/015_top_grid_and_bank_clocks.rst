@@ -121,6 +121,12 @@ Top, whole run
    OPEN  mutants      1 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught
 
+The run was started with ``--record``. Its clock, constraint and exception
+audits (clocks, sdc, constrained, exceptions) at SS in both modes were still
+running after two hours (they took about an hour in the first full pass), so
+those checks and the run's row in ``runs/signoff.csv`` are not part of this
+record.
+
 The ir row had been taken out of the pending list ahead of the run, on the
 strength of the 2.72% read before the last grid step, so the check fails
 rather than stays open; the row is back. DRC now passes, since the stacked
