@@ -121,11 +121,14 @@ Top, whole run
    OPEN  mutants      1 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught
 
-The run was started with ``--record``. Its clock, constraint and exception
-audits (clocks, sdc, constrained, exceptions) at SS in both modes were still
-running after two hours (they took about an hour in the first full pass), so
-those checks and the run's row in ``runs/signoff.csv`` are not part of this
-record.
+The run, with ``--record``, took 153 minutes, most of it in the clock,
+constraint and exception audits at SS, and wrote its row to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lampang_vec (not signed off): 25 passed; failed: ir;
+     open: mutants, size, goals
 
 The ir row had been taken out of the pending list ahead of the run, on the
 strength of the 2.72% read before the last grid step, so the check fails
@@ -163,6 +166,9 @@ Project checks on these runs
    * - scan shift, floorplan figures, four-state check
      - pass
      - pass
+   * - electrical figures (drop of both levels, skew)
+     - fail (67.4%, partition skew 38.5 ps)
+     - pass (2.74% against 3%, skews 23.8 and 16.6 ps)
 
 The floorplan figures give SLVT shares of 27.6% (partition) and 31.3% (top)
 against 35%, and a partition utilization of 54.3%. The top's whole run
