@@ -219,5 +219,21 @@ proc report_stage {stage} {
   report_wns -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
   report_design_area >> $report
-  puts "$stage: wns [format %.1f [worst_negative_slack -max]] tns [format %.1f [total_negative_slack -max]] hold [format %.1f [worst_slack -min]]"
+  set summary "$stage: wns [format %.1f [worst_negative_slack -max]] tns [format %.1f [total_negative_slack -max]] hold [format %.1f [worst_slack -min]]"
+
+  # The flow leaves scan_en free, so that shift paths get hold repair. In
+  # functional mode it is held low, as sign-off holds it.
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] > 0} {
+    set_case_analysis 0 $scan_enable
+    report_worst_paths $build/reports/${stage}_func_worst.txt 10
+    set func_setup [worst_slack -max]
+    set func_hold [worst_slack -min]
+    unset_case_analysis $scan_enable
+    append summary " func setup [format %.1f $func_setup] hold [format %.1f $func_hold]"
+    set out [open $report a]
+    puts $out "func setup [format %.1f $func_setup] hold [format %.1f $func_hold]"
+    close $out
+  }
+  puts $summary
 }

@@ -17,6 +17,11 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 repair_design
+
+# With repair left to the tree stage, the dispatch's request queue was
+# 113 ps short at placement (from the write-slot stage, 35 cells deep), so
+# setup is repaired here already.
+repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 check_placement
