@@ -122,7 +122,10 @@ foreach column [list $inner_x $outer_x] {
   }
 }
 
-# M6 straps only between the reserved bands, one pair every 4.32 um
+# M6 straps only between the reserved bands, one pair every 4.32 um. They
+# are the supply pins, and the top reaches them from M7 pairs 2.7 um apart,
+# so they are drawn at the widest width the layer allows to keep the drop
+# along them and through their vias small.
 set bands [m6_bands $height]
 set free_spans {}
 set low $margin
@@ -132,7 +135,8 @@ foreach band $bands {
 }
 lappend free_spans [list $low $core_top]
 set strap_pitch 4.32
-set strap_pair 0.672
+set strap_width 0.544
+set strap_pair [expr {2 * $strap_width + 0.096}]
 set band_clearance 0.5
 foreach span $free_spans {
   set first [expr {[lindex $span 0] + $band_clearance}]
@@ -142,7 +146,7 @@ foreach span $free_spans {
   }
   set count [expr {int($room / $strap_pitch) + 1}]
   set first [expr {$first + ($room - ($count - 1) * $strap_pitch) / 2.0}]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+  add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing 0.096 -pitch $strap_pitch \
     -offset [format %.3f [expr {$first - $margin}]] -number_of_straps $count
 }
 add_pdn_connect -grid core -layers {M1 M2}
