@@ -25,3 +25,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-22,vec_part,6_final,10.6,0.0,8.6,0,0,8787,ec8b2e7
 2026-12-22,lampang_vec,5_2_detail_route,,,,,1888,61626,04e9056+M6 pairs over partition pins (not kept)
 2026-12-22,lampang_vec,3_place,-187.4,-61498.2,8.6,,,61626,e9c9566
+2026-12-23,vec_part,3_place,-14.2,-306.5,2.7,,,8787,30bd2c1
+2026-12-23,vec_part,6_final,10.8,0.0,8.8,0,0,8787,30bd2c1
+2026-12-23,lampang_vec,3_place,43.1,0.0,7.1,,,61626,30bd2c1
+2026-12-23,lampang_vec,6_final,21.7,0.0,7.1,0,0,61626,30bd2c1
