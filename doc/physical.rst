@@ -118,3 +118,13 @@ operand inputs also get a minimum input delay of 40 ps, which the top's
 launching register and wire supply at the fast corner. The macro's 50 ps of
 hold is then padded inside the partition's 300 ps without taking the setup
 window.
+
+The top is laid out against these budgets, not against the partition's
+extracted timing view, whose arcs use less than the budget on most ports and
+would let the top take the rest. At the slow corner each budgeted output of
+a partition takes the latest clock arrival at the registers that launch it
+plus its budget as its arc, and each budgeted input its budget less the
+earliest clock arrival at the registers or macros that capture it as its
+setup check. The partition's abstract writes these values with its views;
+hold and the other corners keep the extracted view, and sign-off times the
+partitions on the extracted views alone.

@@ -59,10 +59,11 @@ $(PART)/6_final.gds: $(PART)/6_gds.stamp
 # The partition's abstract: a LEF and a timing view a corner, each corner
 # in a session of its own.
 PART_ABSTRACT_STAGE ?= 6_final
-PART_VIEWS := $(PART)/vec_part.lef $(PART)/vec_part_SS.lib $(PART)/vec_part_TT.lib $(PART)/vec_part_FF.lib
+PART_VIEWS := $(PART)/vec_part.lef $(PART)/vec_part_SS.lib $(PART)/vec_part_TT.lib $(PART)/vec_part_FF.lib \
+  $(PART)/vec_part_budget.tcl
 
 $(PART)/7_abstract.stamp: $(PART)/$(PART_ABSTRACT_STAGE).odb FORCE
-	$(call stamp,$@,$(PART)/$(PART_ABSTRACT_STAGE).odb flow/vec_part/7_abstract.tcl)
+	$(call stamp,$@,$(PART)/$(PART_ABSTRACT_STAGE).odb flow/vec_part/7_abstract.tcl flow/vec_part/budgets.tcl)
 
 $(PART_VIEWS) &: $(PART)/7_abstract.stamp
 	$(call layout,$(part_settings) ABSTRACT_SOURCE=$(PART_ABSTRACT_STAGE) CORNER=slow,flow/vec_part/7_abstract.tcl,$(PART)/7_abstract_slow.log)

@@ -18,6 +18,7 @@ detailed_placement
 # Port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+time_blocks_to_budgets {slow typical fast}
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1

@@ -1,7 +1,9 @@
 source flow/common/setup.tcl
 
 read_physical
-load_stage 5_3_eco {slow typical fast} 1
+# Blocks are timed on their extracted views first, as sign-off times them,
+# and against their port budgets after.
+load_stage 5_3_eco {slow typical fast} 1 extracted
 
 # Fill every row. Plain fillers only: decaps placed after routing can break
 # spacing to the wires.
@@ -22,3 +24,9 @@ read_spef $build/6_final.spef
 report_stage 6_final
 report_clock_skew -digits 1 > $build/reports/6_final_clock.rpt
 report_clock_latency -digits 1 >> $build/reports/6_final_clock.rpt
+
+# the figure that the top's repairs worked to
+if {[dict size $block_budgets]} {
+  time_blocks_to_budgets {slow typical fast}
+  report_stage 6_final_budget
+}

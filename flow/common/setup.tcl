@@ -64,9 +64,10 @@ proc read_timing {corners} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
-# hardened blocks read by the top
+# hardened blocks read by the top, with their port budgets
 set block_lefs {}
 set block_libs {slow {} typical {} fast {}}
+set block_budgets {}
 if {[info exists ::env(BLOCKS)]} {
   foreach block $::env(BLOCKS) {
     set views $::env(BLOCK_VIEWS)/$block
@@ -74,8 +75,39 @@ if {[info exists ::env(BLOCKS)]} {
     foreach corner {slow typical fast} {
       dict lappend block_libs $corner $views/${block}_[dict get $corner_tags $corner].lib
     }
+    source $views/${block}_budget.tcl
   }
 }
+
+# The top is laid out against each block's port budgets, not against the
+# block's extracted arcs, which use less than their budgets on most ports
+# and would leave the top free to take the rest. At the slow corner each
+# budgeted output's arc and each budgeted input's setup check take the
+# values that the block's abstract wrote; hold keeps the extracted arcs.
+# The constraints' 5% late cell derate applies to an assigned arc too, so
+# the arc is given without it.
+set late_cell_derate 1.05
+proc time_blocks_to_budgets {corners} {
+  global block_budgets late_cell_derate
+  set scene {}
+  if {[llength $corners] > 1} {
+    set scene [list -scene slow]
+  }
+  dict for {block budget} $block_budgets {
+    foreach inst [get_cells -quiet -filter "ref_name == $block" *] {
+      set name [get_full_name $inst]
+      set clock [get_pins $name/[dict get $budget clock]]
+      dict for {port arc} [dict get $budget arcs] {
+        set_assigned_delay -cell -max {*}$scene -from $clock -to [get_pins $name/$port] [expr {$arc / $late_cell_derate}]
+      }
+      dict for {port check} [dict get $budget checks] {
+        set_assigned_check -setup -max -clock rise {*}$scene -from $clock -to [get_pins $name/$port] $check
+      }
+      set ::blocks_at_budgets 1
+    }
+  }
+}
+set blocks_at_budgets 0
 
 # A strip of M5 along each macro's pin edge stays free of signal wires, so
 # the router reaches the pins on M4 and drops no via onto a pin beside the
@@ -114,12 +146,17 @@ proc set_layer_parasitics {} {
 
 # Behind the clock tree the constraints count port delays from the mean
 # clock arrival, so they are read again once the tree is built.
-proc load_stage {stage corners {clock_tree_built 0}} {
+# With blocks = budgets, hardened blocks are timed against their port
+# budgets; with extracted, against their timing views alone.
+proc load_stage {stage corners {clock_tree_built 0} {blocks budgets}} {
   global build
   read_timing $corners
   read_db $build/$stage.odb
   set ::clock_tree_built $clock_tree_built
   read_constraints $::env(SDC)
+  if {$blocks eq "budgets"} {
+    time_blocks_to_budgets $corners
+  }
   set_layer_parasitics
   set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
 }
@@ -220,6 +257,9 @@ proc report_stage {stage} {
   report_worst_slack -min -digits 1 >> $report
   report_design_area >> $report
   set summary "$stage: wns [format %.1f [worst_negative_slack -max]] tns [format %.1f [total_negative_slack -max]] hold [format %.1f [worst_slack -min]]"
+  if {$::blocks_at_budgets} {
+    append summary " (blocks at their port budgets)"
+  }
 
   # The flow leaves scan_en free, so that shift paths get hold repair. In
   # functional mode it is held low, as sign-off holds it.

@@ -7,7 +7,7 @@ set tag [dict get $corner_tags $corner]
 set ::env(TIMING_VIEW) 1
 
 read_physical
-load_stage 6_final [list $corner] 1
+load_stage 6_final [list $corner] 1 extracted
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_abstract_$corner.spef
 read_spef $build/7_abstract_$corner.spef
