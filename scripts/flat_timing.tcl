@@ -74,6 +74,9 @@ set setup_uncertainty 30
 set within_limit 30
 set between_limit 60
 set path_count 20
+# the budgets are judged on the worst path to every endpoint that a
+# budgeted port reaches; a search that fills this many stops the check
+set budget_path_limit 200000
 
 # load one corner
 suppress_msg 1212
@@ -305,10 +308,26 @@ foreach {check delay} {setup max hold min} {
     close $report
     break
   }
+  # The worst paths through any port are mostly resets, so the budgets are
+  # judged on the paths through the budgeted ports alone, to every endpoint.
+  set budgeted {}
+  foreach port $ports {
+    if {[budget [get_full_name $port] [get_property $port direction]] ne ""} {
+      lappend budgeted $port
+    }
+  }
+  set ends [find_timing_paths -path_delay max -through $budgeted -group_path_count $budget_path_limit -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  if {[llength $ends] >= $budget_path_limit} {
+    error "more than $budget_path_limit endpoints behind budgeted ports: raise budget_path_limit"
+  }
+  if {![llength $ends]} {
+    error "no path passes a budgeted port"
+  }
+  figure flat_budget_paths {} [llength $ends]
   # a pin's arrival can redo the search and free the paths, so everything
   # is copied out of them first
   set rows {}
-  foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+  foreach end $ends {
     set target [$end target_clk_path]
     set startpoint [get_property $end startpoint]
     set first [get_full_name $startpoint]
@@ -355,11 +374,18 @@ foreach {check delay} {setup max hold min} {
       $slack $first $last $outside $out_budget $top $inside $in_budget]
     if {$out_budget ne "" && $in_budget ne ""} {
       set allowance [expr {$period - $setup_uncertainty - $out_budget - $in_budget}]
+      if {![info exists top_margin] || $allowance - $top < $top_margin} {
+        set top_margin [expr {$allowance - $top}]
+      }
       if {$top > $allowance} {
         miss "the top takes [format %.1f $top] ps of $allowance from $first to $last"
       }
     }
   }
+  if {![info exists top_margin]} {
+    error "no path between budgeted ports was split"
+  }
+  figure flat_top_budget_margin _ps $top_margin
 }
 report_checks -path_delay max -through $ports -group_path_count 5 -format full_clock_expanded -fields {capacitance slew fanout} > $report_folder/boundary_${mode}_${corner}.rpt
 puts "DONE"
