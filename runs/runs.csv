@@ -29,3 +29,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-23,vec_part,6_final,10.8,0.0,8.8,0,0,8787,30bd2c1
 2026-12-23,lampang_vec,3_place,43.1,0.0,7.1,,,61626,30bd2c1
 2026-12-23,lampang_vec,6_final,21.7,0.0,7.1,0,0,61626,30bd2c1
+2026-12-23,lampang_vec,3_place,48.0,0.0,7.1,,,61626,552c4f5 (partitions at their port budgets)
+2026-12-23,lampang_vec,6_final,18.8,0.0,7.2,0,0,61626,552c4f5
