@@ -46,7 +46,7 @@ FMA's second stage.
      - 106.54 x 78.30
      - -82.8
      - 47.6%
-   * - second (record 004)
+   * - second (record "Partition utilization")
      - 49%
      - 103.68 x 75.60
      - -119.8

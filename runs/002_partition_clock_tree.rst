@@ -46,4 +46,4 @@ A trial of the router's tree repair with skew as the only aim after the tree
 left the registers in two groups, about 185 ps and 215 ps, as before, so it
 is not used. The collectors, which are ungated, come about 30 ps after the
 lanes' gated registers. The hold that stays is at the bank input pins
-(record 005).
+(record "Bank input pins: setup against hold").

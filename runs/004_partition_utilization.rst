@@ -41,5 +41,5 @@ The core is now sized for 49%. The outline shrank from 106.54 x 78.30 um to
 Final figures are from extracted parasitics, both corners in one session.
 The setup misses are operand enables into the collectors (``opnd_valid``
 fanning out to 32 enables of an entry), and the hold misses are the bank
-input pins (record 005). The 46% run used the flow of commit 9b2c26c with the
-older sizing.
+input pins (record "Bank input pins: setup against hold"). The 46% run used
+the flow of commit 9b2c26c with the older sizing.

@@ -42,5 +42,6 @@ to -4.1 ps, and the routed partition meets setup in the flow's own timing.
      - passes
 
 Every miss that remains is at a bank input pin, on both checks, which is the
-window of record 005. The flow repairs at SS and FF only, and sign-off also
-reads hold at TT. DRC, LVS, the grid, drop and the other groups were not run.
+window of the record "Bank input pins: setup against hold". The flow repairs
+at SS and FF only, and sign-off also reads hold at TT. DRC, LVS, the grid,
+drop and the other groups were not run.

@@ -1,12 +1,12 @@
 Hold padding on SLVT buffers
 ============================
 
-After record 006 every sign-off miss was at a port of the partition: hold
-at FF on 431 endpoints, and setup at SS where hold padding had taken the
-time. Repair chose RVT buffers for hold. Their delay grows 1.91 times from
-FF to SS, against 1.81 for LVT and 1.73 for SLVT (BUFx2, mid-table, from the
-kit's Liberty), so each picosecond of padding at FF cost more at SS than it
-had to.
+After the record "Port buffers and the first sign-off reading" every
+sign-off miss was at a port of the partition: hold at FF on 431 endpoints,
+and setup at SS where hold padding had taken the time. Repair chose RVT
+buffers for hold. Their delay grows 1.91 times from FF to SS, against 1.81
+for LVT and 1.73 for SLVT (BUFx2, mid-table, from the kit's Liberty), so
+each picosecond of padding at FF cost more at SS than it had to.
 
 Repair now runs setup first, then hold with RVT and LVT buffers barred, so
 that the pads are SLVT. The flow also repairs at the typical corner, where
@@ -40,9 +40,9 @@ sign-off found 17 hold misses.
      - 0.0 / -35.4
      - -15.5 / -7.7
 
-The hold misses nearly went, and setup now misses on port paths that
-carry hold pads: ``opnd_slot[9]`` to a collector operand register has two,
-about 70 ps at SS, and the reference register clocks 8 ps after the
-capturing one. The operand and bank inputs both have a least input delay of
-0, so both carry the window of record 005. Only the slack group of sign-off
-was run on this layout.
+The hold misses nearly went, and setup now misses on port paths that carry
+hold pads: ``opnd_slot[9]`` to a collector operand register has two, about
+70 ps at SS, and the reference register clocks 8 ps after the capturing one.
+The operand and bank inputs both have a least input delay of 0, so both
+carry the window of the record "Bank input pins: setup against hold". Only
+the slack group of sign-off was run on this layout.

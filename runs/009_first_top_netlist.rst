@@ -21,7 +21,7 @@ more than half of it, so this netlist widens it to 214 um.
      - Spine (um)
      - Outline (um)
      - Placed WNS (ps)
-   * - stand-in dispatch (record 008)
+   * - stand-in dispatch (record "Top floorplan on a stand-in dispatch")
      - 22,922
      - 48.0
      - 257.5 x 161.5

@@ -30,7 +30,8 @@ did not stream a new GDS.
   fail gds/wires: 261111 wires, vias or pins of the database are missing from the GDS
 
 The DEF and netlist are now targets of the stage that writes them, and LVS
-passes on the new GDS. The slack misses are those of record 007.
+passes on the new GDS. The slack misses are those of the record "Hold
+padding on SLVT buffers".
 
 Power and drop, run on the same layout with the workload on the final
 netlist, both pass.

@@ -1,12 +1,12 @@
 Wider partition supply pins and placement repair at the top
 ===========================================================
 
-After record 015 the top's VSS drop was 2.08% against its share of 2%, and
-the top's placed slack was -112.8 ps in functional mode against the aim of
--50 ps. Both levels were rebuilt on the tree of ``30bd2c1``. The
-partition's figures come from its whole sign-off run on that tree, the
-top's from its whole run on the tree of ``01cf456``, whose layout is that
-of ``30bd2c1``. Figures that touch
+After the record "Top grid and bank clock buffers" the top's VSS drop was
+2.08% against its share of 2%, and the top's placed slack was -112.8 ps in
+functional mode against the aim of -50 ps. Both levels were rebuilt on the
+tree of ``30bd2c1``. The partition's figures come from its whole sign-off
+run on that tree, the top's from its whole run on the tree of ``01cf456``,
+whose layout is that of ``30bd2c1``. Figures that touch
 ``fakeregfile_128x64`` are estimates.
 
 Partition supply pins
@@ -54,11 +54,11 @@ that placement's design repair had put in:
    ...
                             -112.8   slack (VIOLATED)
 
-Setup repair had been left to the tree stage, which closed these paths.
-It now also runs after placement, which took 23 seconds. Each stage's
-report adds the slack with ``scan_en`` held low, as in functional mode,
-since the flow's constraints leave ``scan_en`` free (the four worst placed
-paths of record 015, -187.4 ps, came from it).
+Setup repair had been left to the tree stage, which closed these paths. It
+now also runs after placement, which took 23 seconds. Each stage's report
+adds the slack with ``scan_en`` held low, as in functional mode, since the
+flow's constraints leave ``scan_en`` free (the four worst placed paths of
+the record "Top grid and bank clock buffers", -187.4 ps, came from it).
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Partition, whole run
    :header-rows: 1
 
    * - Partition
-     - Record 015
+     - Record "Top grid and bank clock buffers"
      - Now
    * - setup (SS), hold (FF)
      - +10.6 ps, +8.6 ps
@@ -129,7 +129,7 @@ pending rows.
    :header-rows: 1
 
    * - Top
-     - Record 015
+     - Record "Top grid and bank clock buffers"
      - Now
    * - setup (SS), hold (FF)
      - +14.9 ps, +7.1 ps
@@ -151,7 +151,7 @@ Project checks on these runs
    :header-rows: 1
 
    * - Check
-     - Record 015
+     - Record "Top grid and bank clock buffers"
      - Now
    * - flat setup, hold
      - +24.2 ps, +7.1 ps
@@ -176,8 +176,9 @@ Project checks on these runs
 between partitions leave 79 ps of flat slack, but the top's share of them is
 648 ps where the budgets leave it 520. The top's flow times these paths
 against the partition's extracted views, whose arcs use far less than the
-partition's budgets, so its repair sees no miss and leaves the read
-crossbar as it is. Timing the top's flow against the budgets is the next
-step. The scan shift check and the cross-check of the routed netlists were
-started on these runs but were stopped by the end of the session, so they
-were not run on these layouts; they last passed on the runs of record 015.
+partition's budgets, so its repair sees no miss and leaves the read crossbar
+as it is. Timing the top's flow against the budgets is the next step. The
+scan shift check and the cross-check of the routed netlists were started on
+these runs but were stopped by the end of the session, so they were not run
+on these layouts; they last passed on the runs of the record "Top grid and
+bank clock buffers".

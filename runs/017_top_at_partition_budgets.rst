@@ -1,15 +1,16 @@
 Top laid out against the partition's port budgets
 =================================================
 
-After record 016 the top's whole run was open only on its cell count and its
-throughput goals, and the project's flat timing failed on one item: paths
-from one partition's read registers to another partition's collectors left
-79 ps of flat slack, but the top's part of them was 648 ps where the
-interface specification (section "Partition port budgets") leaves it
-1,000 - 200 - 250 - 30 = 520 ps. The figures below come from the layouts of
-``552c4f5`` (the partition's is unchanged from ``30bd2c1``) and the top's
-whole sign-off run on the tree of ``71b11ac``. Figures that touch
-``fakeregfile_128x64`` are estimates.
+After the record "Wider partition supply pins and placement repair at the
+top" the top's whole run was open only on its cell count and its throughput
+goals, and the project's flat timing failed on one item: paths from one
+partition's read registers to another partition's collectors left 79 ps of
+flat slack, but the top's part of them was 648 ps where the interface
+specification (section "Partition port budgets") leaves it
+1,000 - 200 - 250 - 30 = 520 ps. The figures below come from the layouts of ``552c4f5`` (the
+partition's is unchanged from ``30bd2c1``) and the top's whole sign-off run
+on the tree of ``71b11ac``. Figures that touch ``fakeregfile_128x64`` are
+estimates.
 
 Cause
 -----
@@ -50,7 +51,7 @@ arcs are 424 to 428 ps and the top's part fell to 513.8 ps at most.
    :header-rows: 1
 
    * - Top, flow's figures at SS
-     - Record 016
+     - Record "Wider partition supply pins and placement repair at the top"
      - Budgets from the mean arrival
      - Budgets from each port's registers
    * - placed setup, functional mode
@@ -106,7 +107,7 @@ The run, with ``--record``, took 4,709 seconds and wrote its row to
    :header-rows: 1
 
    * - Top
-     - Record 016
+     - Record "Wider partition supply pins and placement repair at the top"
      - Now
    * - setup (SS), hold (FF)
      - +28.5 ps, +7.1 ps
@@ -128,7 +129,7 @@ Project checks on these runs
    :header-rows: 1
 
    * - Check
-     - Record 016
+     - Record "Wider partition supply pins and placement repair at the top"
      - Now
    * - flat setup (SS), hold (FF)
      - +27.8 ps, +7.1 ps
@@ -154,9 +155,11 @@ Project checks on these runs
 
 Flat timing now passes, so its pending row is removed; the open items are
 the top's cell count and its throughput goals. The partition was not run
-again: its layout is byte for byte that of record 016 (its GDS, made from a
-hash of its DEF, was not redone), and a run of it on this machine's rebuilt
-folder repeated record 016's figures (setup +9.6 ps, hold +8.7 ps).
+again: its layout is byte for byte that of the record "Wider partition
+supply pins and placement repair at the top" (its GDS, made from a hash of
+its DEF, was not redone), and a run of it on this machine's rebuilt folder
+repeated the figures of the record "Wider partition supply pins and
+placement repair at the top" (setup +9.6 ps, hold +8.7 ps).
 
 .. image:: ../doc/images/lampang_vec.png
    :width: 600
