@@ -284,7 +284,10 @@ def workload(name, count, rng):
 
 
 def run(uops, depth, address_depth=ADDRESS_DEPTH):
-    unit = Dispatch(depth, address_depth)
+    return run_unit(Dispatch(depth, address_depth), uops)
+
+
+def run_unit(unit, uops):
     in_flight = []
     groups = []
     next_uop = 0
