@@ -19,9 +19,11 @@ the loop stays one round deep. A lane then takes its won reads in rank order,
 up to two operands and one completing grant, within its free collector and
 address-unit entries. A bank won by a read that its lane leaves stays idle
 for the cycle. Nothing was built. The figures come from
-``python3 model/perf_ranked.py`` on the tree of the commit that adds this
-record (two seeds of 200 micro-ops, collector depth 8). Its first row
-repeats the built pick's figures from ``python3 model/perf_model.py``.
+``python3 model/perf_ranked.py`` of commit ``328c45f`` (two seeds of 200
+micro-ops, collector depth 8), a subclass of the cycle model's dispatch
+that was removed again after this study, since the model holds only the
+built organisation. Its first row repeats the built pick's figures from
+``python3 model/perf_model.py``.
 
 .. list-table::
    :header-rows: 1
