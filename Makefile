@@ -70,7 +70,7 @@ early: synth-part synth-top
 	signoff run signoff/lampang_vec.toml --early $(BUILD)/lampang_vec/1_synth.v
 
 # checks on the sources that CI runs at both levels
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # The three parts share no files, so they run side by side, each to its end.
 ci:
@@ -132,3 +132,5 @@ handoff: layout-part layout-top $(TOP_VIEWS)
 	  done; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/
+	mkdir -p $(HANDOFF)/flat_timing
+	cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(BUILD)/checks/flat_timing/$(run).log $(BUILD)/checks/flat_timing/boundary_$(run).rpt $(BUILD)/checks/flat_timing/boundary_$(run).txt) $(HANDOFF)/flat_timing/

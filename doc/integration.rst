@@ -9,9 +9,9 @@ timing of the chip reads both levels.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, once both levels are routed and signed off. The top has
-not been routed yet, so the target has not been run. Figures that rest on the bank and index SRAM models are
+``make handoff`` gathers every view into ``build/handoff/`` once both
+levels are routed and their whole sign-off runs and the flat timing check
+have run. Figures that rest on the bank and index SRAM models are
 estimates, because the platform's ``fakeregfile_128x64`` has a typical
 Liberty view alone and no layout.
 
@@ -22,23 +22,33 @@ Liberty view alone and no layout.
      - Files
      - Notes
    * - GDS
-     - ``lampang_vec.gds``
-     - the partitions' layout merged; the SRAMs are black boxes
+     - ``lampang_vec.gds``, ``vec_part.gds``
+     - the top with the partitions' layout merged; the SRAMs are black boxes
    * - LEF
      - ``lampang_vec.lef``, ``vec_part.lef``
      - pins and obstructions as placed
    * - Liberty
      - ``lampang_vec_{SS,TT,FF}.lib``, ``vec_part_{SS,TT,FF}.lib``
      - one corner a file, each written in a session of its own
+   * - Port budgets
+     - ``vec_part_budget.tcl``
+     - each partition output's arc and input's setup check at SS, from the
+       budgets and the partition's own port registers
    * - Netlist
      - ``lampang_vec.v``, ``vec_part.v``
      - the final netlists, scan stitched
    * - SPEF
-     - ``lampang_vec_{SS,FF}.spef``, ``vec_part_{SS,FF}.spef``
-     - extracted by the sign-off run, slow and fast RC
+     - ``lampang_vec_{SS,TT,FF}.spef``, ``vec_part_{SS,TT,FF}.spef``
+     - extracted by the sign-off runs
    * - SDC
-     - ``lampang_vec.sdc``, ``lampang_vec_func.sdc``, ``lampang_vec_shift.sdc``
-     - the constraints of each mode
+     - ``lampang_vec.sdc``, ``vec_part.sdc``, ``func.sdc``, ``shift.sdc``
+     - a mode's file (case analysis, shift periods) is read ahead of the
+       level's clocks and ports
+   * - Flat timing
+     - ``flat_timing/{func,shift}_{SS,FF}.log``,
+       ``flat_timing/boundary_*.rpt``, ``flat_timing/boundary_*.txt``
+     - both levels read flat with each copy's parasitics; the worst paths
+       through partition ports, and the top's part of each budgeted path
 
 Clocks and resets
 -----------------
