@@ -13,7 +13,7 @@ TOP_RTL := $(call design_files,lampang_vec)
 PART_PLACED_DEF ?= $(BUILD)/vec_part/3_place.def
 PART_PLACED_NETLIST ?= $(BUILD)/vec_part/3_place.v
 
-.PHONY: all synth-part synth-top eq-part lint bench early ci ci-part ci-top ci-layout signoff model handoff FORCE
+.PHONY: all synth-part synth-top eq-part lint unit bench early ci ci-part ci-top ci-layout ci-unit signoff model handoff FORCE
 .DELETE_ON_ERROR:
 
 all: synth-part synth-top
@@ -58,6 +58,10 @@ lint:
 	$(call lint,vec_part,$(PART_RTL))
 	$(call lint,lampang_vec,$(TOP_RTL))
 
+# unit testbenches, each with its own top
+unit:
+	sh tools/unit.sh
+
 # sign-off
 bench:
 	signoff run signoff/vec_part.toml --only design,bench --out $(BUILD)/signoff_bench/vec_part
@@ -74,7 +78,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 # The three parts share no files, so they run side by side, each to its end.
 ci:
-	$(MAKE) -k --output-sync=target -j3 ci-part ci-top ci-layout
+	$(MAKE) -k --output-sync=target -j4 ci-part ci-top ci-layout ci-unit
 
 # A run empties its folder, so partial runs keep out of the whole runs' folders.
 ci-part:
@@ -82,6 +86,8 @@ ci-part:
 
 ci-top:
 	signoff run signoff/lampang_vec.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci/lampang_vec
+
+ci-unit: unit
 
 ci-layout:
 	$(MAKE) synth-part
