@@ -94,8 +94,8 @@ module vec_arb_select
   cell_t x_cell;
   cell_t y_cell;
 
-  assign x_cell = pick_cell(x_row);
-  assign y_cell = pick_cell(y_row);
+  always_comb x_cell = pick_cell(x_row);
+  always_comb y_cell = pick_cell(y_row);
 
   // banks of a cell's operands, and the reads an in-place write holds back
   logic [2:0][3:0] x_bank;
