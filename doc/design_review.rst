@@ -110,9 +110,12 @@ test or run is kept in the README's table of targets and in ``runs/``.
      - Sizing to the nearest 25,000 cells could pick depth 2, below the
        throughput target, or depth 8 only to add cells.
      - high
-     - Depth chosen within 3 to 8; a count that is still off is reported and
-       the planned size corrected.
-     - first synthesis record in ``runs/``
+     - Depth chosen within 3 to 8 from what the arbiter can use: 3, since a
+       lane never holds more than three elements in its collector. The
+       partition's count below 25,000 is reported and the planned size
+       corrected.
+     - first synthesis record in ``runs/``; the testbench runs, identical
+       cycle for cycle at depths 3 and 8
    * - R-1
      - A dense in-place ``fmadd`` writes element 0 on the edge that samples
        the read of element 64 from the same word.

@@ -38,7 +38,7 @@ without parameter overrides.
      - 16
      - register banks, four in each partition
    * - ``COLLECTOR_DEPTH``
-     - 8
+     - 3
      - operand collector entries per lane (architects accept 3 to 8)
    * - ``SLOTS``
      - 8
@@ -373,6 +373,12 @@ and freed one cycle after its completing grant. Both events lead the real
 collector by the same three cycles, so the copy never shows a free entry
 that is still in use, and no credit or free signal crosses the partition
 boundary.
+
+Three entries are all that the arbiter can fill. Only the elements of X and
+Y can be partly collected, an address-unit read takes its entry with the
+grant that completes it, and an element holds its entry for one cycle after
+its completing grant. ``COLLECTOR_DEPTH`` is therefore 3. A deeper
+collector changes no grant, and its further entries would never be used.
 
 Arbitration
 -----------

@@ -11,7 +11,7 @@ package vec_pkg;
   localparam int XREGS = 16;
 
   // operand collector entries per lane
-  localparam int COLLECTOR_DEPTH = 8;
+  localparam int COLLECTOR_DEPTH = 3;
 
   // issue and dispatch
   localparam int SLOTS = 8;

@@ -210,9 +210,9 @@ module vec_part_tb;
     core_cycles(1);
     operands_idle();
 
-    // lane 1: integer sub in one cycle, entry 3
-    operand(2, 3, 0, 1'b0, 5'h11, 10'h0C3, 32'd100);
-    operand(3, 3, 1, 1'b1, 5'h11, 10'h0C3, 32'd58);
+    // lane 1: integer sub in one cycle, entry 1
+    operand(2, 1, 0, 1'b0, 5'h11, 10'h0C3, 32'd100);
+    operand(3, 1, 1, 1'b1, 5'h11, 10'h0C3, 32'd58);
     core_cycles(1);
     operands_idle();
     core_cycles(8);
@@ -223,10 +223,10 @@ module vec_part_tb;
     check("lane 1 result", 64'(result_value[1]), 64'd42);
     check("lane 1 tag", 64'(result_tag[1]), 64'h0C3);
 
-    // back-to-back elements on lane 0, one a cycle
+    // back-to-back elements on lane 0, one a cycle, every entry in turn
     for (int element = 0; element < 4; element++) begin
-      operand(0, element, 0, 1'b0, 5'h10, 10'(element), 32'(element * 3));
-      operand(1, element, 1, 1'b1, 5'h10, 10'(element), 32'd1000);
+      operand(0, element % COLLECTOR_DEPTH, 0, 1'b0, 5'h10, 10'(element), 32'(element * 3));
+      operand(1, element % COLLECTOR_DEPTH, 1, 1'b1, 5'h10, 10'(element), 32'd1000);
       core_cycles(1);
     end
     operands_idle();
