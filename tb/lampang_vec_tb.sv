@@ -186,6 +186,8 @@ module lampang_vec_tb;
       end else begin
         $display("%s: %0d errors", test_name, errors);
         $display("BENCH FAIL");
+        // the simulator exits non-zero only on $error
+        $error("%s failed", test_name);
       end
       $finish;
     end

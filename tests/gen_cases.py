@@ -1054,6 +1054,21 @@ def case_ring_reset(case):
             case.ring(1, 0, register)
         case.core_reset(delay=delay, length=200)
 
+    # a status read held across a core reset, with its data byte sent after
+    # the reload handshake that follows the reset. a snapshot taken before the
+    # reset must come back unchanged by that handshake. the delays step from
+    # before the core takes the request to after the handshake has ended.
+    for delay in (10, 16, 22, 28, 60):
+        case.phase()
+        for k in range(10):
+            case.integer(vm.INT_ADD, 20 + k % 8, k % 8, 8 + k % 8)
+        case.sync()
+        count = case.model.partition_elements[0]
+        assert count & 0xFF, "byte 0 of the partition count is 0"
+        case.phase()
+        case.ring(1, 0, 1, expected=count & 0xFF, other=0, gap=80)
+        case.core_reset(delay=delay, length=40)
+
 
 # review cases and the scoreboard
 
