@@ -419,6 +419,33 @@ def case_fp(case):
         case.check_registers(range(18, 30))
         case.sync()
 
+    # cancellation against a power of two 2^12 above the exponent of a*b, so
+    # that the magnitude of the negative sum starts just below the top of
+    # the second block
+    case.phase()
+    for register, operands in enumerate(zip(*(power_addend_operands(rng) for _ in range(128)))):
+        case.load(register, list(operands))
+    case.sync()
+    case.phase()
+    case.fp(vm.FP_FMADD, 18, 0, 1, 2)
+    case.fp(vm.FP_FNMSUB, 19, 0, 1, 3)
+    case.fp(vm.FP_FMSUB, 20, 0, 1, 3)
+    case.fp(vm.FP_FNMADD, 21, 0, 1, 3)
+    case.sync()
+    case.phase()
+    case.check_registers(range(18, 22))
+    case.sync()
+
+
+def power_addend_operands(rng):
+    exponent_a = rng.randint(110, 140)
+    exponent_b = rng.randint(110, 140)
+    sign = rng.getrandbits(1)
+    a = (sign << 31) | (exponent_a << 23) | rng.getrandbits(23)
+    b = (exponent_b << 23) | rng.getrandbits(23)
+    c = ((sign ^ 1) << 31) | ((exponent_a + exponent_b - 115) << 23)
+    return a, b, c, c ^ 0x80000000
+
 
 def fp_value_normal(rng):
     return (rng.getrandbits(1) << 31) | (rng.randint(64, 190) << 23) | rng.getrandbits(23)
@@ -651,6 +678,31 @@ def case_gather_scatter(case):
     case.phase()
     case.check_registers([0, 1, 2, 4, 27, 28, 29])
     case.sync()
+
+    # the third collector entry of a lane, filled from port 1. lanes 1 to 7
+    # gather from bank 1 and lane 0 from bank 2, so the first fmadd element
+    # of lane 0, with a and b in bank 1, loses its read to their address-unit
+    # reads and the next element starts ahead of it. it starts later as Y
+    # beside an address-unit read of lane 0, which leaves it entry 2.
+    case.phase()
+    case.load(24, [16 * rng.randrange(8) + (1 if e % 8 == 0 else 0) for e in range(128)])
+    for register in (1, 5, 17):
+        case.load(register, unit_values(rng))
+    case.mask_load(3, (1 << 40) - 1)
+    case.mask_load(4, ((1 << 9) - 1) << 64)
+    case.sync()
+    case.phase(no_gaps=True)
+    case.gather(25, 1, 24, xi=3, listed=1)
+    case.gather(26, 1, 24, xi=4, listed=1)
+    case.fp(vm.FP_FMADD, 27, 17, 1, 5)
+    case.sync()
+    case.phase()
+    case.check_registers([25, 26, 27])
+    case.sync()
+
+
+def unit_values(rng):
+    return [(rng.getrandbits(1) << 31) | 0x3F800000 | rng.getrandbits(23) for _ in range(128)]
 
 
 # load-store beats under back-pressure
