@@ -374,11 +374,13 @@ collector by the same three cycles, so the copy never shows a free entry
 that is still in use, and no credit or free signal crosses the partition
 boundary.
 
-Three entries are all that the arbiter can fill. Only the elements of X and
-Y can be partly collected, an address-unit read takes its entry with the
-grant that completes it, and an element holds its entry for one cycle after
-its completing grant. ``COLLECTOR_DEPTH`` is therefore 3. A deeper
-collector changes no grant, and its further entries would never be used.
+Three entries are all that the arbiter can fill. X and Y are always drawn
+from the lane's two oldest elements or from its address unit, so only those
+two elements can be partly collected. An address-unit read takes its entry
+with the grant that completes it, and every entry is free again in the
+cycle after its completing grant. ``COLLECTOR_DEPTH`` is therefore 3. A
+deeper collector changes no grant, and its further entries would never be
+used.
 
 Arbitration
 -----------
