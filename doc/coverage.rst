@@ -29,25 +29,25 @@ ring handshake keeps the other side's level through a reset.
 The bench's loads-last, ring-gap, near-cancellation, rounding-alignment,
 full-cancellation, snapshot-clearing, mask-load overtaking and repeated
 hold-reload cases were written against surviving mutants and reach no new
-line or branch.
+line or branch. So were three cases written against a second draw of the
+partition's mutants (sign-off's ``--seed 2``): a status read held across a
+core reset (``ring_reset``), negative fused sums that start just below the
+top of the second adder block (``fp``), and a third collector entry filled
+from port 1 (``gather_scatter``).
 
 Mutants
 -------
 
 The partition is mutated in place as ``u_part_nw`` and judged at the top's
-ports only. The partition survivors below change a partition output that the
-top never uses, so no test at the top's ports can catch them.
+ports only. The partition survivors of the sign-off draw and of a second
+draw (``--seed 2``) fall into the classes below, none of which the top's
+ports can show.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutated logic
      - Why the top's ports cannot show it
-   * - collector entries 3 to 7 (operand writes)
-     - The arbiter serves at most two partly collected elements a lane (those
-       of X and Y), and an address-unit read takes and frees its entry in the
-       same cycle, so the collector copy hands out entries 0 to 2 only. A
-       probe over all twelve runs saw no other entry.
    * - collector issue select when only port 1 completes
      - The top raises ``opnd_last`` on both ports when X's two reads complete
        an element, and Y never completes one, so the completing operand never
@@ -62,10 +62,23 @@ top never uses, so no test at the top's ports can catch them.
    * - lane clock force in the clock gate enable
      - The gate closes only while the lane holds no element, and the top
        takes results only with ``res_valid``.
-   * - loaded synchronizer of the ring node held low
-     - The ring side then starts a handshake whenever it is idle, which
-       delays frames by a handshake and reloads the core copies with
-       unchanged values. No ring latency is specified.
+   * - loaded synchronizer of the ring node held low, or the start of a
+       handshake forced whenever the ring side is idle
+     - The ring side then runs handshakes back to back. Each reloads the
+       core copy of CTRL with the unchanged ring register, and a write or a
+       status read that arrives during one is carried by the next, so frames
+       are delayed by at most one handshake. No ring latency is specified.
+   * - core copy of CTRL not reloaded (a CTRL write that starts no
+       handshake, or a held copy that never loads)
+     - CTRL only forces the lane clocks on, which changes no result and no
+       port timing. The ring register itself, which the ring reads back, is
+       written as before.
+   * - operand c written again by a later port-1 write to its entry
+     - No port-1 write reaches an entry after its element's operand c. X
+       offers c only once at most two operands are left, Y never offers a
+       read that completes the element, and the last read then goes out as
+       X's single read on port 0. A probe over the twelve runs counted
+       27,975 port-1 writes into one entry, none after its element's c.
 
 Three survivors of the top's own draw are of the same kinds. An operation bit
 read from a partition's collector entry above 2, and a lane clock gate held

@@ -31,3 +31,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-23,lampang_vec,6_final,21.7,0.0,7.1,0,0,61626,30bd2c1
 2026-12-23,lampang_vec,3_place,48.0,0.0,7.1,,,61626,552c4f5 (partitions at their port budgets)
 2026-12-23,lampang_vec,6_final,18.8,0.0,7.2,0,0,61626,552c4f5
+2026-12-23,vec_part,3_place,7.0,0.0,1.1,,,7232,9c45227 (collector depth 3)
+2026-12-23,vec_part,6_final,14.7,0.0,7.9,0,0,7232,9c45227
+2026-12-23,lampang_vec,3_place,29.6,0.0,0.1,,,54740,9c45227 (partitions at their port budgets)
+2026-12-23,lampang_vec,6_final,5.0,0.0,7.0,0,0,54740,9c45227
