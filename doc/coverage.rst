@@ -86,3 +86,31 @@ open, change nothing at the ports for the reasons in the table. In the
 collector copy, an entry above 2 whose busy bit is cleared in every cycle is
 never handed out, because the lowest free entry is always taken and entries 0
 to 2 are enough.
+
+A second draw of the top's mutants (``--seed 2``) on the depth-3 design left
+five survivors and scored 83.3%, below the 85% bar. One made the micro-op
+queue skip its bypass, so a micro-op accepted into an empty queue reached
+the head a cycle later. The testbench now holds a one-element gather without
+contention to its specified completion at E(21) (``workload``), which
+catches it. Two others are of the kinds in the table above (a ring node
+that starts handshakes back to back, a lane clock gate held open). The last
+two change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Why the top's ports cannot show it
+   * - the high-half bit of a bank write, gathered from earlier sources when
+       a load beat meets the bank
+     - Write slots are reserved ten cycles ahead, and a load beat takes its
+       banks before any lane, so no other source meets a bank that a beat
+       writes and the gathered value is always 0 there.
+   * - the scalar flag of one lane's port-1 read inverted in the bank
+       requests
+     - That lane never asks for a bank on port 1, so X's second read goes
+       out on port 0 a cycle later and Y waits, and a scalar read on port 1
+       idles the bank it names. Results, their order and the completions are
+       unchanged, and the workload's figures moved by less than 0.2% (3,496
+       to 3,500 gather elements per 1,000 cycles), since no throughput figure
+       is specified that tightly.

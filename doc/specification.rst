@@ -462,7 +462,9 @@ Without contention, a gather's first element is in its collector entry 10
 cycles after the micro-op is accepted. The issue unit hands the first group
 over at E(2). The arbiter grants ``vs2[e]`` in cycle 3, the index element
 reaches the address unit at E(6), the source read is granted in cycle 7, and
-the source element is written into its collector entry at E(10).
+the source element is written into its collector entry at E(10). The element
+is written to its bank at E(17), and the completion of a one-element gather
+is sampled on ``sq_cpl_valid`` at E(21), when it meets no other traffic.
 
 Load-store beats
 ----------------
@@ -479,7 +481,9 @@ Results and completions
 
 Each written element is counted against its micro-op's slot. When all of a
 micro-op's elements are written, its completion enters the completion FIFO,
-and the slot is freed. A load completes when its 16th beat is written, a
+and the slot is freed. Without other finished slots waiting, the completion
+is sampled on ``sq_cpl_valid`` four cycles after the macro writes the last
+element. A load completes when its 16th beat is written, a
 store when its 16th beat is accepted by the load-store unit.
 
 Configuration ring

@@ -8,6 +8,7 @@ module lampang_vec_tb;
   localparam int ERRORS_SHOWN = 40;
   localparam int RUN_CYCLES_MAX = 400000;
   localparam int RING_FRAME_TIMEOUT = 600;
+  localparam int GATHER_LATENCY_LIMIT = 21;
 
   localparam logic [7:0] KIND_UOP = 8'h01;
   localparam logic [7:0] KIND_MASK = 8'h02;
@@ -728,7 +729,13 @@ module lampang_vec_tb;
     case (phase_figure)
       FIGURE_EW: $display("FIGURE ew_elems_per_kcycle %0d", phase_elements * 1000 / span);
       FIGURE_GATHER: $display("FIGURE gather_elems_per_kcycle %0d", phase_elements * 1000 / span);
-      FIGURE_LATENCY: $display("FIGURE gather_cpl_latency %0d", span);
+      FIGURE_LATENCY: begin
+        $display("FIGURE gather_cpl_latency %0d", span);
+        if (span > GATHER_LATENCY_LIMIT) begin
+          fail($sformatf("gather completion %0d cycles after acceptance, allowed %0d",
+                         span, GATHER_LATENCY_LIMIT));
+        end
+      end
       default: fail("unknown figure");
     endcase
   endtask
