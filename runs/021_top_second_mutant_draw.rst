@@ -37,3 +37,15 @@ measurable throughput (3,496 to 3,500 gather elements per 1,000 cycles).
    * - top, ``--seed 2``
      - 83.3% and 85%
      - 86.7% and 90%
+
+Both levels were then signed off whole again with ``--record`` on the tree
+of ``35b96d3``, with the layouts unchanged. Every figure equals that of the
+runs on ``754f501``, the bench's gather completion included (21 cycles):
+
+.. code-block:: text
+
+   SIGNOFF PASS vec_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  size         1 of 2 items passed, 39 s
+   PASS  mutants      2 of 2 items passed, 1497 s
+   OPEN  goals        0 of 2 items passed, 0 s
+   SIGNOFF OPEN lampang_vec (not signed off): 27 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record
