@@ -14,12 +14,19 @@ seen.
     $PYTHON_EXE scripts/drc_windows.py --block vec_part=99.198x72.9 \
         build/review/top_drc_2_d3 build/review/top_drc_3_d3
 
+With --grid COLUMNSxROWS, it also prints a map of the die, north at the
+top, with # for a window that a draw covered, taking the die as the first
+window's whole extent. A window whose shapes lie to one side of it can land
+in its neighbour's cell, so the map is approximate, and the count of
+windows that share a cell is printed with it. For the same reason a window
+at a block's edge may count on either side of it.
+
 With --block, the windows whose centre lies over a placed instance of that
 block (its place read from the first draw's layout/final.def, in N, FN, S
 or FS) are counted apart, since the block's own run checks its layout.
 
-Each argument is a run folder whose log is the folder's name with ``.log``,
-or whose drc/ holds the windows. A folder without windows, a log without the
+Each argument is a draw's run folder, whose drc/ holds the windows and
+whose log is the folder's name with ``.log``. A folder without windows, a log without the
 window note, or a window with no shapes to place it stops the script with a
 non-zero exit.
 """
@@ -39,6 +46,12 @@ WINDOW_EXTENT_UM = 15.0
 PLACED = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.M)
 
 
+def die_box(path):
+    layout = db.Layout()
+    layout.read(path)
+    return layout.top_cell().dbbox()
+
+
 def window_centre(path):
     layout = db.Layout()
     layout.read(path)
@@ -56,12 +69,13 @@ def window_centre(path):
 
 
 def draw_note(folder):
-    for log in (folder.rstrip("/") + ".log", os.path.join(folder, "drc.log")):
-        if os.path.exists(log):
-            match = NOTE.search(open(log).read())
-            if match:
-                return int(match.group(1)), int(match.group(2))
-    return None
+    log = folder.rstrip("/") + ".log"
+    if not os.path.exists(log):
+        return None
+    match = NOTE.search(open(log).read())
+    if not match:
+        return None
+    return int(match.group(1)), int(match.group(2))
 
 
 def block_boxes(folder, blocks):
@@ -95,9 +109,26 @@ def block_size(text):
         sys.exit(f"drc_windows: --block wants NAME=WIDTHxHEIGHT in um, not {text}")
 
 
+def grid_size(text):
+    columns, _, rows = text.partition("x")
+    if not (columns.isdigit() and rows.isdigit()):
+        sys.exit(f"drc_windows: --grid wants COLUMNSxROWS, not {text}")
+    return int(columns), int(rows)
+
+
+def print_map(seen, die, columns, rows):
+    width = die.width() / columns
+    height = die.height() / rows
+    covered = {(int((x - die.left) // width), int((y - die.bottom) // height)) for x, y in seen}
+    print(f"FIGURE drc_windows_sharing_a_map_cell {len(seen) - len(covered)}")
+    for row in reversed(range(rows)):
+        print("MAP " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", action="append", default=[], type=block_size)
+    parser.add_argument("--grid", type=grid_size)
     parser.add_argument("folders", nargs="+")
     arguments = parser.parse_args()
     folders = arguments.folders
@@ -123,6 +154,12 @@ def main():
         sys.exit(f"drc_windows: the draws name different window counts {sorted(die_windows)}")
     total = die_windows.pop()
     print(f"FIGURE drc_windows_covered {len(seen)} of {total}")
+    if arguments.grid:
+        columns, rows = arguments.grid
+        if columns * rows != total:
+            sys.exit(f"drc_windows: a grid of {columns}x{rows} is not the die's {total} windows")
+        first = sorted(glob.glob(os.path.join(folders[0], "drc", "window*.gds")))[0]
+        print_map(seen, die_box(first), columns, rows)
     if arguments.block:
         boxes = block_boxes(folders[0], dict(arguments.block))
         over = sum(1 for x, y in seen if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes))
