@@ -115,6 +115,6 @@ scores 90% and 75%.
 The sign-off DRC check runs the deck on a draw of the die's windows: 36 of
 80 in the partition and 114 of 570 at the top. Further draws on these
 layouts, each a DRC-only run of the sign-off command with ``--seed``, also
-passed: the partition with seeds 2, 3 and 4, the top with seeds 2 and 3. The draws
-may share windows, and how many windows they cover together was not
-counted; most of the top's windows have not been checked by any draw.
+passed: the partition with seeds 2 to 7, the top with seeds 2 to 8. The
+windows that they cover together are counted in the run record "DRC window
+draws of the depth-3 layouts".
