@@ -114,3 +114,39 @@ two change nothing at the ports:
        unchanged, and the workload's figures moved by less than 0.2% (3,496
        to 3,500 gather elements per 1,000 cycles), since no throughput figure
        is specified that tightly.
+
+A third draw (``--seed 3``) on the same design scored 90% and 95% at the
+partition and 86.7% and 85% at the top. Four of the top's survivors could
+be shown at the ports, and the testbench now catches each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - one copy of the scoreboard's check of a third source (``vs3``)
+       against an older destination
+     - ``hazards``: an FMA reads ``vs3`` from a listed FADD still in flight,
+       with the writer in each of the eight slots and a new scalar in each
+       phase
+   * - an illegal mask load that starts the compressor
+     - ``mask``: an illegal mask load followed by a legal one whose mask is
+       already offered
+   * - one slot never handed out by the load-beat table, and one slot
+       never free at issue
+     - ``lsu``: seven loads wait for their beats while an eighth micro-op
+       must issue and complete
+   * - a lane valid bit without its reset
+     - ``core_reset``: one-cycle core resets while an FMA is in the lanes,
+       each followed by a micro-op in the first cycle after it
+
+The other survivors of the third draw change nothing that the ports show.
+At the partition they are of the kinds in the first table (the bank read
+register in a cycle without a read, the collector select when only port 1
+completes, and twice a CTRL write that starts no handshake). At the top, a
+held copy of CTRL that never loads is of those kinds too. The count array's
+reset is never read, because a core reset also clears each register's
+non-empty flag, a listed micro-op on an empty register completes at issue,
+and the next mask load writes count and flag together. The stuck bit in a
+collector's operand read is the value gathered from lower entries, which is
+0 whenever a single entry is selected, and the top always selects one.

@@ -793,12 +793,20 @@ module lampang_vec_tb;
       while (cycle - phase_start < delay) @(negedge core_clk);
       core_rst_n = 1'b0;
       streams_on = 1'b0;
-      repeat (2) @(negedge core_clk);
-      abort_phase();
-      flush = 1'b1;
-      @(negedge core_clk);
-      flush = 1'b0;
-      repeat (length > 4 ? length - 4 : 0) @(negedge core_clk);
+      if (length < 4) begin
+        // a short reset has no edge to spare, so the ports drop their valids
+        // at its first edge
+        abort_phase();
+        flush = 1'b1;
+        repeat (length - 1) @(negedge core_clk);
+      end else begin
+        repeat (2) @(negedge core_clk);
+        abort_phase();
+        flush = 1'b1;
+        @(negedge core_clk);
+        flush = 1'b0;
+        repeat (length - 4) @(negedge core_clk);
+      end
       if (kind_of(index) == KIND_PHASE && (int'(cases[index][519:512]) & PHASE_FIRST_CYCLE) != 0) begin
         // the next phase offers every port in the first cycle out of reset
         if (!ring_done()) fail("ring frames left when the core reset ends");
@@ -810,10 +818,12 @@ module lampang_vec_tb;
         @(negedge core_clk);
         core_rst_n = 1'b1;
         restart = 1'b0;
+        flush = 1'b0;
         started = 1'b1;
       end else begin
         @(negedge core_clk);
         core_rst_n = 1'b1;
+        flush = 1'b0;
         wait_ring();
         @(negedge core_clk);
         ring_go = 1'b0;

@@ -755,6 +755,19 @@ def case_lsu(case):
     case.check_registers([8, 9, 10, 11, 12, 13, 14, 24, 25])
     case.sync()
 
+    # seven loads wait for their beats, and an eighth micro-op still issues.
+    # the add ahead of them is still running while they issue, and its slot
+    # is the only one left for the xor.
+    case.phase(no_gaps=True, loads_last=True, load_gap=0)
+    case.integer(vm.INT_ADD, 27, 3, 4)
+    for register in range(16, 23):
+        case.load(register, [int_value(rng) for _ in range(128)])
+    case.integer(vm.INT_XOR, 26, 1, 2)
+    case.sync()
+    case.phase()
+    case.check_registers(list(range(16, 23)) + [26, 27])
+    case.sync()
+
 
 # masks and index registers
 
@@ -809,6 +822,20 @@ def case_mask(case):
     case.sync()
     case.phase()
     case.check_registers()
+    case.sync()
+
+    # an illegal mask load takes no mask and leaves its index register
+    case.phase()
+    case.mask_load(9, random_mask(rng, 0.5))
+    case.sync()
+    case.phase(no_gaps=True)
+    case.mask_load(9, FULL_MASK, reserved=0x00400)
+    case.mask_load(10, random_mask(rng, 0.5))
+    case.integer(vm.INT_ADD, 20, 1, 2, xi=9, listed=1)
+    case.integer(vm.INT_SUB, 21, 3, 4, xi=10, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers([20, 21])
     case.sync()
 
 
@@ -1009,6 +1036,19 @@ def case_core_reset(case):
     case.check_registers()
     case.ring(1, 0, 0)
     case.sync()
+
+    # one-cycle core resets while the lanes are busy, each followed by a
+    # micro-op in the first cycle after it
+    for delay in range(12, 24, 3):
+        case.phase(no_gaps=True)
+        case.fp(vm.FP_FMADD, 20, 1, 2, 3)
+        case.core_reset(delay=delay, length=1)
+        case.phase(first_cycle=True)
+        case.integer(vm.INT_ADD, 21, 4, 5)
+        case.sync()
+        case.phase()
+        case.check_registers([21])
+        case.sync()
 
     # hold set well before ten core resets at stepped delays, each of which
     # must reload it
@@ -1217,6 +1257,28 @@ def case_hazards(case):
     case.phase()
     case.check_registers([20, 21, 22, 23])
     case.sync()
+
+    # fma reading vs3 from an older micro-op in flight, with the writer in
+    # each slot. single-element micro-ops fill the lower slots, and an empty
+    # listed micro-op between writer and fma has the fma checked against the
+    # writer's slot rather than against the head. the writer's scalar
+    # changes in every phase, so a stale vs3 shows in the store.
+    case.phase()
+    case.load_random(range(8, 12), fp_value)
+    case.mask_load(7, 0)
+    case.mask_load(8, (1 << 16) - 1)
+    case.sync()
+    for slot in range(8):
+        for written in (12, 28):
+            case.phase(no_gaps=True)
+            for k in range(slot):
+                case.integer(vm.INT_ADD, k, 8, 9, xi=3, listed=1)
+            case.fp(vm.FP_FADD, written, 8, 0, xi=8, listed=1, scalar=1,
+                    scalar_value=fp_value_normal(rng))
+            case.integer(vm.INT_ADD, 7, 10, 11, xi=7, listed=1)
+            case.fp(vm.FP_FMADD, 20, 10, 11, written, xi=8, listed=1)
+            case.store(20)
+            case.sync()
 
 
 # sustained workload and figures
