@@ -88,7 +88,7 @@ never handed out, because the lowest free entry is always taken and entries 0
 to 2 are enough.
 
 A second draw of the top's mutants (``--seed 2``) on the depth-3 design left
-five survivors and scored 83.3%, below the 85% bar. One made the micro-op
+five survivors and scored 83.3%, below the 85% limit. One made the micro-op
 queue skip its bypass, so a micro-op accepted into an empty queue reached
 the head a cycle later. The testbench now holds a one-element gather without
 contention to its specified completion at E(21) (``workload``), which

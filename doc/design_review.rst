@@ -27,14 +27,16 @@ test or run is kept in the README's table of targets and in ``runs/``.
      - Issue follows from the grants, the top keeps an exact copy of each
        collector, and the completing grant reserves the write slot. No
        result queue and no credit crosses the partition boundary.
-     - performance model; ``FIGURE ew_elems_per_kcycle`` of the workload run
+     - cycle model; ``FIGURE ew_elems_per_kcycle`` of the workload run (both
+       below their targets because of the arbiter, open in ``signoff/pending``)
    * - DR-2
      - A gather that takes its collector entry at the ``vs2[e]`` grant holds
        it for 8 cycles, which allows at most 4.0 gathers a cycle.
      - high
      - The index element waits in the gather address unit, and the entry is
        taken when the source element lands.
-     - ``FIGURE gather_elems_per_kcycle`` of the workload run
+     - ``FIGURE gather_elems_per_kcycle`` of the workload run (below its
+       target because of the arbiter, open in ``signoff/pending``)
    * - DR-3
      - A lane with one operand waiting and another element needing two free
        banks got three grants for two operand ports.
@@ -114,7 +116,7 @@ test or run is kept in the README's table of targets and in ``runs/``.
        lane never holds more than three elements in its collector. The
        partition's count below 25,000 is reported and the planned size
        corrected.
-     - first synthesis record in ``runs/``; the testbench runs, identical
+     - run record "Collector depth 3"; the testbench runs, identical
        cycle for cycle at depths 3 and 8
    * - R-1
      - A dense in-place ``fmadd`` writes element 0 on the edge that samples

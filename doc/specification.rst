@@ -39,7 +39,7 @@ without parameter overrides.
      - register banks, four in each partition
    * - ``COLLECTOR_DEPTH``
      - 3
-     - operand collector entries per lane (architects accept 3 to 8)
+     - operand collector entries per lane (2 to 8 are allowed, and 2 misses the throughput target)
    * - ``SLOTS``
      - 8
      - micro-ops in flight (issued and not yet completed)
@@ -440,7 +440,7 @@ completing grant a cycle and every result has the same latency.
 
 This single-round arbiter closes its loop in one cycle but reaches about
 5.3 listed elements a cycle on two-source operations in the cycle model, below
-the 6.0 that the requirements set. Organisations with more rounds reach 6.3
+the 6.0 and the model's 6.5 of "Throughput". Organisations with more rounds reach 6.3
 to 6.6 but are two to five cycles deep.
 
 Gather and scatter
@@ -596,6 +596,19 @@ The micro-op and mask ports accept a transfer at the first edge that samples
 their reset high again, and the ring accepts a frame in the first ring cycle
 after the ring reset ends. The load port accepts the beats of a load
 micro-op issued after the reset, and is not ready before one is issued.
+
+Throughput
+----------
+
+The cluster must sustain at least 6 listed elements a cycle on independent
+two-source element-wise micro-ops with random masks of 50% density, and at
+least 4 on gathers with random indices. The testbench's ``workload`` run
+measures both as listed elements per 1,000 cycles
+(``ew_elems_per_kcycle`` at least 6,000, ``gather_elems_per_kcycle`` at least
+4,000). The cycle model of the dispatch must show at least 6.5 and 4.5 at the
+chosen collector depth, 0.5 above the sustained figures, so that the built
+design keeps a margin over them. A chain of dependent micro-ops runs slower
+(see "Issue and ordering").
 
 RTL freeze
 ----------

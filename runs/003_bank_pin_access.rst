@@ -3,11 +3,10 @@ Bank pin access
 
 The first detailed route of the partition ended with 632 violations, all
 but seven at the pin edge of the outer bank column, none closing after six
-rounds.
+rounds (the router's message stands in "Tools", section "Log excerpts").
 
 ::
 
-  [WARNING DRT-9910] 632 violations are left after 6 rounds; this layout does not close.
   Metal Spacing M4 248, Short M4 149, Lef58EolKeepOut M4 101, Lef58SpacingEndOfLine M4 52,
   Corner Spacing M4 46, Cut Spacing V4 20, others 16
   x = 97.6 to 97.7 um: 625 of them (outer column edge at 97.642)
@@ -33,5 +32,5 @@ the top get the same strip.
      - 0
      - 14 s
 
-``check_wiring`` finds no fault in either. Sign-off DRC has not been run on
+The router's wiring check finds no fault in either. Sign-off DRC has not been run on
 the GDS yet.

@@ -1,5 +1,5 @@
-Port buffers and the first sign-off reading
-===========================================
+Port buffers and the first sign-off run
+=======================================
 
 The first sign-off run on the routed partition (``--only
 slack,electrical,placement,routing``) passed placement and routing, with no

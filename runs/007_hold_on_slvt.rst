@@ -1,7 +1,7 @@
 Hold padding on SLVT buffers
 ============================
 
-After the record "Port buffers and the first sign-off reading" every
+After the record "Port buffers and the first sign-off run" every
 sign-off miss was at a port of the partition: hold at FF on 431 endpoints,
 and setup at SS where hold padding had taken the time. Repair chose RVT
 buffers for hold. Their delay grows 1.91 times from FF to SS, against 1.81
@@ -24,7 +24,7 @@ sign-off found 17 hold misses.
 .. list-table::
    :header-rows: 1
 
-   * - Sign-off reading
+   * - Sign-off run
      - RVT pads, SS and FF repaired
      - SLVT pads, SS, TT and FF repaired
    * - setup, func SS (ps)

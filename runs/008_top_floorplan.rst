@@ -3,7 +3,7 @@ Top floorplan on a stand-in dispatch
 
 The dispatch unit (arbiter, request queues, crossbars, beat buffers) had no
 RTL when the top's floorplan was written, so the top was laid out with a
-throwaway stand-in of the same ports: 512-bit read and write crossbars
+placeholder dispatch, used only to size the floorplan, with the same ports: 512-bit read and write crossbars
 selected by registers, which give the spine its bus count but not its logic.
 Its figures judge the floorplan and the flow's stages, not the design.
 
@@ -14,13 +14,13 @@ channels between the partitions of a column, and 1.08 um margins. That gives
 the spine. The two index SRAMs stand at the spine's north end, 5.4 um below
 the core edge, facing each other (MY and R0) across a 5.4 um channel.
 
-The first global route of the top failed after repair.
+The first global route of the top failed after repair. The router named the
+area from (153.3, 75.8) to (178.4, 84.9) um, between the east partitions, where
+1,089 nets must cross (its message stands in "Tools", section "Log excerpts").
 
 ::
 
   [ERROR GRT-0232] Routing congestion too high.
-  [INFO GRT-1286] Routing has little room in the area from (153.3, 75.8) to (178.4, 84.9) um:
-  1089 nets must cross its edge ... Macros there: u_part_ne, u_part_se.
   east channel: 1287 cells, 195 um2 of 927; west channel: 1661 cells, 239 um2 of 884
 
 The placer had filled both channels with the spine's logic. Soft blockages

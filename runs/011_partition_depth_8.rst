@@ -4,7 +4,7 @@ Partition at collector depth 8
 The partition was synthesized again with ``COLLECTOR_DEPTH`` 8, the
 corrected port budgets and the restructured lane: 20,883 cells and 3,813
 registers, against 17,291 at depth 4. It was laid out through the final
-stage, the ECO stage and the abstract, and signed off whole.
+stage, the ECO stage and the abstract, and run through the whole sign-off.
 
 Final timing had been read without wires
 ----------------------------------------
@@ -22,7 +22,7 @@ bank pins with no wire delay at all.
 The final stage and the abstract extracted the parasitics and wrote the
 SPEF, but the timer does not see an extraction until it is read back, so
 both had timed the routed partition with no wire load. The final report
-and every timing view written so far were therefore wireless. Both now read
+and every timing view written so far were therefore timed without parasitics. Both now read
 the SPEF back. On its wires the same layout meets setup by 5.4 ps and hold
 by 6.1 ps, and sign-off (slack, electrical and clocks) read 7.5 ps and
 6.4 ps.
@@ -32,8 +32,8 @@ pads hold there with SLVT buffers to a margin of 5 ps and lets the router
 mend only the nets that changed. On the second layout it added 115 pads in
 30 s, with no router violation left.
 
-Size, drop and the sign-off reading
------------------------------------
+Size, drop and the sign-off run
+-------------------------------
 
 At 49% the routed partition held 52.1% of its core. Taps, port buffers, the
 tree and repair add about 3 points at this depth, so the core is now drawn

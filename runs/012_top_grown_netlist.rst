@@ -16,14 +16,13 @@ and south of the partition columns.
   3_place: wns -177.0 tns -27406.4 hold 8.3
   4_cts: wns 0.0 tns 0.0 hold 5.0
   5_1_global_route: wns -56.7 tns -2188.1 hold 6.2
-  [INFO GRT-9010] 5004 gcell edges exceed the adjusted capacity by 5384 tracks; all have free tracks.
-  [WARNING DRT-9910] 721 violations are left after 5 rounds; this call does not close the route.
 
 The placed misses were port paths on ``scan_en`` and ``core_rst_n`` and the
 micro-op queue's read, which the repair after the tree closed. At global
 route the worst paths run inside the dispatch, from the request queue's
-registered selects to the bank read addresses (-56.7 ps). Detailed routing
-did not close: 494 of the 721 violations lie in the south rows between
+registered selects to the bank read addresses (-56.7 ps). Global routing left 5,004 gcell edges over their
+adjusted capacity by 5,384 tracks in all, and detailed routing did not close
+after five rounds (the router's messages stand in "Tools", section "Log excerpts"). Of its 721 violations, 494 lie in the south rows between
 x = 200 and 220 um, and most of the rest in the same rows near x = 110 um.
 The congestion report there shows horizontal demand 31 to 36 against 21 to
 26 tracks. Under the partitions the top has M7 alone, so every net from the

@@ -3,7 +3,7 @@ First full pass of both levels
 
 Both levels were taken from RTL to GDS on one machine from an empty build
 folder, with the flow of commit ``df5269a`` (the layout scripts are unchanged
-at ``ffedee7``), and each level was signed off whole, the partition first.
+at ``ffedee7``), and each level was run through the whole sign-off, the partition first.
 The top's feed points were extended to the whole die (``ffedee7``) before its
 run. Figures that touch ``fakeregfile_128x64`` are estimates.
 
@@ -104,6 +104,3 @@ A first try of the grid fix, M6 straps of 0.288 um every 8.64 um with
 ``{0.34 0.08}`` cut pitch to M7, routed with 984 V6 cut-spacing violations,
 all on the supply nets, and was not kept. The cut arrays of the new straps
 need the same check as the partitions' M6 pins, which routed clean.
-
-.. image:: ../doc/images/lampang_vec.png
-   :width: 600

@@ -189,6 +189,3 @@ draw (70%):
 The row is removed. The three survivors left (a collector entry above 2 in
 the partition and in the top's copy, and the lane clock gate held open) are
 not observable at the ports, as the coverage notes explain.
-
-.. image:: ../doc/images/lampang_vec.png
-   :width: 600

@@ -43,7 +43,7 @@ Placement repair at the top
 ---------------------------
 
 The top's worst placed paths ran from the write-slot stage of the dispatch
-to its request queue, 35 cells deep, with R-flavour buffers of fanout 24
+to its request queue, 35 cells deep, with RVT buffers of fanout 24
 that placement's design repair had put in:
 
 .. code-block:: text
@@ -179,6 +179,6 @@ against the partition's extracted views, whose arcs use far less than the
 partition's budgets, so its repair sees no miss and leaves the read crossbar
 as it is. Timing the top's flow against the budgets is the next step. The
 scan shift check and the cross-check of the routed netlists were started on
-these runs but were stopped by the end of the session, so they were not run
-on these layouts; they last passed on the runs of the record "Top grid and
+these runs but were stopped before they finished, so they were not run
+on these layouts. They last passed on the runs of the record "Top grid and
 bank clock buffers".

@@ -20,7 +20,7 @@ view's arcs use less than the budgets on most ports: the read-data outputs
 leave the partition 100 to 150 ps after their registers' clock, against a
 budget of 200 ps, and many operand inputs reach their collector in 150 ps,
 against 250. The top's repairs therefore saw positive slack on the read
-crossbar and left it as synthesis built it, with R-flavour cells of the
+crossbar and left it as synthesis built it, with RVT cells of the
 smallest drive and long buffer chains across the spine (one such path at
 placement: an inverter, two BUFx2, OA332x1, AND4x1, OR5x1 and two more
 buffers, 571 ps from pin to pin at SS).
@@ -160,6 +160,3 @@ supply pins and placement repair at the top" (its GDS, made from a hash of
 its DEF, was not redone), and a run of it on this machine's rebuilt folder
 repeated the figures of the record "Wider partition supply pins and
 placement repair at the top" (setup +9.6 ps, hold +8.7 ps).
-
-.. image:: ../doc/images/lampang_vec.png
-   :width: 600

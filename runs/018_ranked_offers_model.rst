@@ -6,9 +6,10 @@ The built dispatch grants from one flat pick a cycle. Each lane offers X
 single, Y (the next cell's first read), and every bank goes to the oldest
 lane that asks. The cycle model gives 5.30 listed elements a cycle on
 two-source operations and 3.88 on gather at collector depth 8, against the
-6.5 and 4.5 that the performance model must show. The organisations that
-reached those figures ran two or three rounds of arbitration in series and
-were two to five cycles deep (record "Dispatch arbiter organisations").
+6.5 and 4.5 that the cycle model must show. Only the organisation with
+three rounds of arbitration in series reached those figures, and it was
+about five cycles deep. Two rounds gave 6.31 and 4.39 and were about two and
+a half cycles deep (record "Dispatch arbiter organisations").
 
 This study asked whether one round can reach them if each lane offers more
 reads than it can take. Each lane adds a ranked list of further reads: the

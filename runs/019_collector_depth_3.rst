@@ -24,7 +24,7 @@ simulator re-evaluates only when the function's argument changes. The
 netlist and the bench's results are unchanged by it.
 
 Both levels were synthesized and laid out again on the unchanged flow
-(commit ``9c45227``), and signed off whole with ``--record``.
+(commit ``9c45227``), and run through the whole sign-off with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ lampang_vec: 27 passed; open: size, goals``. The throughput figures are
 unchanged (5,153 and 3,496 listed elements per 1,000 cycles).
 
 A second draw of the partition's mutants (``--seed 2``) on the depth-8
-design had scored 83.3% and 60%, below the bars. Three of its survivors
+design had scored 83.3% and 60%, below the limits. Three of its survivors
 were caught by new cases (a status read held across a core reset, negative
 fused sums that start just below the top of the second adder block, and a
 third collector entry filled from port 1), and the rest fall into classes

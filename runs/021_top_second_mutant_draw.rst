@@ -4,7 +4,7 @@ Second mutant draw of the top
 The sign-off draw of the top's mutants scored 96.7% and 75% on the
 depth-3 design. A second draw (``--seed 2``) of the sign-off command's
 mutants check, on the tree of commit ``0079cb1``, scored 83.3% against the
-85% bar:
+85% limit:
 
 .. code-block:: text
 
@@ -38,7 +38,7 @@ measurable throughput (3,496 to 3,500 gather elements per 1,000 cycles).
      - 83.3% and 85%
      - 86.7% and 90%
 
-Both levels were then signed off whole again with ``--record`` on the tree
+Both levels were then run through the whole sign-off again with ``--record`` on the tree
 of ``35b96d3``, with the layouts unchanged. Every figure equals that of the
 runs on ``754f501``, the bench's gather completion included (21 cycles):
 

@@ -6,7 +6,7 @@ operations and 3.88 on gather in the cycle model, against 6.5 and 4.5. Each
 lane offers at most two reads (X, and Y while X is single), so the pick
 spreads about 16 reads over 16 banks at random, and about 10 distinct banks
 are asked for in a cycle. Ranked further offers (run record "Ranked further
-offers in the cycle model") gave banks more askers, but the oldest lanes
+offers in the cycle model") gave banks more requests, but the oldest lanes
 won more banks than their two ports could take.
 
 This study asked three questions of the cycle model. The figures come from

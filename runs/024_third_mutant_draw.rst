@@ -2,7 +2,7 @@ Third mutant draw
 =================
 
 A third draw of the sign-off command's mutants (``--seed 3``) on the tree
-of commit ``001a2eb`` passed its bars at both levels:
+of commit ``001a2eb`` passed its limits at both levels:
 
 .. code-block:: text
 
