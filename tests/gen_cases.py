@@ -700,6 +700,26 @@ def case_gather_scatter(case):
     case.check_registers([25, 26, 27])
     case.sync()
 
+    # the same for lane 2, behind lanes 0 and 1 in the bank order. lanes 3 to
+    # 7 gather from bank 3, which holds a and b of the first fmadd element of
+    # lane 2, and lanes 0 and 1 from bank 13, which holds the index read of
+    # the second gather in lane 2. once that read wins, the next element
+    # starts as Y, and the first one takes entry 2 beside its address-unit read.
+    case.phase()
+    offset = [12, 12, 3, 2, 2, 2, 2, 2]
+    for register in (27, 28):
+        case.load(register, [16 * rng.randrange(8) + offset[e % 8] for e in range(128)])
+    case.mask_load(5, 0b111 << 64)
+    case.sync()
+    case.phase(no_gaps=True)
+    case.gather(29, 1, 28, xi=3, listed=1)
+    case.gather(30, 1, 27, xi=5, listed=1)
+    case.fp(vm.FP_FMADD, 31, 17, 1, 5)
+    case.sync()
+    case.phase()
+    case.check_registers([29, 30, 31])
+    case.sync()
+
 
 def unit_values(rng):
     return [(rng.getrandbits(1) << 31) | 0x3F800000 | rng.getrandbits(23) for _ in range(128)]
