@@ -12,14 +12,15 @@ of branches at each level. No place in the RTL switches coverage off.
      - Lines
      - Branches
      - Run
-   * - ``lampang_vec``
-     - 100% (1,447 of 1,447)
+      * - ``lampang_vec``
+     - 100% (1,449 of 1,449)
      - 100% (530 of 530)
-     - whole sign-off of the top, layout of commit df5269a
+     - whole sign-off of the top, tree of commit 2e9de6f, layout of 9c45227
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, commit df5269a
+     - whole sign-off of the partition, tree of commit 2e9de6f, layout of
+       9c45227
 
 The check leaves out one point in constant functions or in code that
 constants switch off, at each level. The reset branch of ``vec_sync`` is such
@@ -77,10 +78,11 @@ ports can show.
      - No port-1 write reaches an entry after its element's operand c. X
        offers c only once at most two operands are left, Y never offers a
        read that completes the element, and the last read then goes out as
-       X's single read on port 0. A probe over the twelve runs counted
+       X's single read on port 0. A probe over the twelve runs, kept outside the repository, counted
        27,975 port-1 writes into one entry, none after its element's c.
 
-Three survivors of the top's own draw are of the same kinds. An operation bit
+At collector depth 8, three survivors of the top's own draw were of the
+same kinds. An operation bit
 read from a partition's collector entry above 2, and a lane clock gate held
 open, change nothing at the ports for the reasons in the table. In the
 collector copy, an entry above 2 whose busy bit is cleared in every cycle is
@@ -150,3 +152,34 @@ non-empty flag, a listed micro-op on an empty register completes at issue,
 and the next mask load writes count and flag together. The stuck bit in a
 collector's operand read is the value gathered from lower entries, which is
 0 whenever a single entry is selected, and the top always selects one.
+
+The sign-off draw of the top on the depth-3 design left one survivor of the
+whole draw and four of the control draw before the last case was added.
+One of them could be shown at the ports. It wrote operand port 0's data
+into operand a of a lane's third collector entry in every cycle. The
+``gather_scatter`` run now holds an FMA element in that entry with its
+operand a landed on port 1 well before its last operand arrives on port 0,
+and fails with the mutant on. The others change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Why the top's ports cannot show it
+   * - a lane clock gate held open, and the loaded synchronizer of a ring
+       node held low
+     - Of the kinds in the first table.
+   * - a partition's status snapshot loaded in every core cycle except the
+       one that serves the request
+     - The ring side copies the snapshot when the handshake finishes, so a
+       ``STAT0`` read returns the count of a slightly later cycle, still
+       between the header's arrival and the data byte's departure. No ring
+       or handshake latency is specified, and ``STAT1`` to ``STAT3`` come
+       from the same copy. The snapshot then changes while the ring side
+       may sample it, which only a gate-level or silicon view of the
+       crossing could show.
+   * - the ring master's flag of a held frame's data byte cleared by every
+       header, not only by the header of a held read
+     - The flag is read only while a frame is held, and the header that
+       holds a frame clears it. The sender keeps one frame on the ring at a
+       time, so no other header arrives while a frame is held.
