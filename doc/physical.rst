@@ -128,3 +128,9 @@ earliest clock arrival at the registers or macros that capture it as its
 setup check. The partition's abstract writes these values with its views;
 hold and the other corners keep the extracted view, and sign-off times the
 partitions on the extracted views alone.
+
+Placement is judged before the clock tree. The worst placed setup slack at
+SS in functional mode, with scan flops, clock gates, derates and
+uncertainty in, must be within about 5% of the period (better than
+-50 ps) at each level, the top with its partitions at their budgets. A path that misses by more is fixed in the RTL or the
+floorplan.

@@ -25,6 +25,9 @@ netlist and the bench's results are unchanged by it.
 
 Both levels were synthesized and laid out again on the unchanged flow
 (commit ``9c45227``), and run through the whole sign-off with ``--record``.
+The timing, skew, drop and power figures below rest on the
+``fakeregfile_128x64`` models (typical view only, no layout), so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
