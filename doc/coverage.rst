@@ -15,11 +15,11 @@ of branches at each level. No place in the RTL switches coverage off.
       * - ``lampang_vec``
      - 100% (1,449 of 1,449)
      - 100% (530 of 530)
-     - whole sign-off of the top, tree of commit 2e9de6f, layout of 9c45227
+     - whole sign-off of the top, tree of commit 26880ea, layout of 9c45227
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 2e9de6f, layout of
+     - whole sign-off of the partition, tree of commit 26880ea, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
