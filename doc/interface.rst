@@ -1,9 +1,9 @@
 Lampang-VEC interface
 =====================
 
-This is what is seen at the ports of ``lampang_vec`` and ``vec_part`` and in
-the ring registers. The operations themselves, the formats and the reset
-behaviour are in the specification.
+The ports of ``lampang_vec`` and ``vec_part`` and the ring registers are
+specified below as they are seen from outside each level. The operations
+themselves, the formats and the reset behaviour are in the specification.
 
 Top ports
 ---------

@@ -11,8 +11,8 @@ Partition
 ---------
 
 The partition is drawn in R0 with the spine to its west. All signal pins
-are on the west edge, on M4, in one pin plan that serves both orientations:
-a flip about the vertical axis keeps every pin's y, so the copies in the
+are on the west edge, on M4, in one pin plan that serves both orientations, because a flip about the
+vertical axis keeps every pin's y. The copies in the
 west column (``u_part_nw``, ``u_part_sw``, MY) face the spine with the same
 plan.
 

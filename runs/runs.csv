@@ -35,3 +35,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-23,vec_part,6_final,14.7,0.0,7.9,0,0,7232,9c45227
 2026-12-23,lampang_vec,3_place,29.6,0.0,0.1,,,54740,9c45227 (partitions at their port budgets)
 2026-12-23,lampang_vec,6_final,5.0,0.0,7.0,0,0,54740,9c45227
+2026-12-23,vec_part,6_final,14.7,0.0,7.9,0,0,7232,9c45227 (rebuilt from an empty build folder)
+2026-12-23,lampang_vec,6_final,5.0,0.0,7.0,0,0,54740,9c45227 (rebuilt from an empty build folder)
