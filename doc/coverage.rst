@@ -12,7 +12,7 @@ of branches at each level. No place in the RTL switches coverage off.
      - Lines
      - Branches
      - Run
-      * - ``lampang_vec``
+   * - ``lampang_vec``
      - 100% (1,449 of 1,449)
      - 100% (530 of 530)
      - whole sign-off of the top, tree of commit 26880ea, layout of 9c45227

@@ -1,5 +1,5 @@
 Top cell count and the kit's flip-flops
-======================================
+=======================================
 
 The top's synthesized netlist holds 65,134 cells with buffers and ties
 aside, against a ceiling of 57,000 (1.5 times the planned 38,000). This

@@ -1,5 +1,5 @@
 Further dispatch organisations and a serial bound in the cycle model
-===================================================================
+====================================================================
 
 The built pick reaches 5.30 listed elements a cycle on two-source
 operations and 3.88 on gather in the cycle model, against 6.5 and 4.5. Each
