@@ -959,6 +959,14 @@ def case_ring(case):
     case.ring(0, 1, 0, 0x00, gap=20)
     case.sync()
 
+    # node 0 snapshots spaced 100 core cycles apart. the ring clock drifts
+    # against core_clk, so the snapshots fall on odd and even core cycles.
+    case.phase()
+    for k in range(24):
+        case.ring(0, 0, 1, delay=100 * k)
+        case.ring(0, 0, 3)
+    case.sync()
+
 
 # core reset
 
@@ -1069,6 +1077,19 @@ def case_core_reset(case):
         case.phase()
         case.check_registers([21])
         case.sync()
+
+    # one- and two-cycle core resets while a store reads its beats, with and
+    # without back-pressure, each followed by a store in the first cycle after
+    # it. reads in flight at the reset must not reach the store port.
+    for length in (1, 2):
+        for stall in (0, 50):
+            for delay in range(4, 24, 3):
+                case.phase(no_gaps=True, store_stall=stall)
+                case.store(delay % 16)
+                case.core_reset(delay=delay, length=length)
+                case.phase(first_cycle=True)
+                case.store(15 - delay % 16)
+                case.sync()
 
     # hold set well before ten core resets at stepped delays, each of which
     # must reload it
