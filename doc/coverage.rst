@@ -15,11 +15,11 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,449 of 1,449)
      - 100% (530 of 530)
-     - whole sign-off of the top, tree of commit 26880ea, layout of 9c45227
+     - whole sign-off of the top, tree of commit 9ada4bd, layout of 9c45227
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 26880ea, layout of
+     - whole sign-off of the partition, tree of commit 9ada4bd, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -116,6 +116,24 @@ two change nothing at the ports:
        unchanged, and the workload's figures moved by less than 0.2% (3,496
        to 3,500 gather elements per 1,000 cycles), since no throughput figure
        is specified that tightly.
+
+Two survivors of that draw's control set could be shown at the ports, and
+the testbench now catches both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - bit 21 of the count of completed micro-ops read inverted, so that
+       the count seen by the ring master is wrong in every other core cycle
+     - ``ring``: 24 snapshots of node 0's count (``STAT0``, then ``STAT2``)
+       100 core cycles apart, which the ring clock's drift spreads over odd
+       and even core cycles
+   * - the store-beat unit's in-flight read flags without their core reset
+     - ``core_reset``: one- and two-cycle core resets while a store reads its
+       beats, with and without back-pressure, each followed by a store whose
+       beats must be its own
 
 A third draw (``--seed 3``) on the same design scored 90% and 95% at the
 partition and 86.7% and 85% at the top. Four of the top's survivors could

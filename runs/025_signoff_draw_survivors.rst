@@ -52,25 +52,68 @@ The run grows by 313 cycles. The other runs and the workload figures are
 unchanged (3,805 cycles, 5,153 and 3,496 listed elements per 1,000 cycles,
 gather completion at 21 cycles).
 
+The second draw (``--seed 2``) still left two control survivors that the
+record "Second mutant draw of the top" had not explained, and both could be
+shown at the ports:
+
+.. code-block:: text
+
+   survivor 104 (control): rtl/vec_issue.sv:272: u_issue.completed_count[21] inverted (Yosys's $dff, pin Q, bit 21 of 32)
+   survivor 106 (control): rtl/vec_store_beats.sv:104: u_part_ne.g_lane[0].u_collector.rst_n stuck at 1 as the
+     condition of 'if (!rst_n) begin', in the logic of u_dispatch.u_store_beats.flight_valid_q
+
+With bit 21 of the completion count read inverted, the stored count toggles
+that bit in every idle cycle, so the ring master's snapshot is wrong on
+every other core cycle. The bench had taken only a few snapshots of node 0,
+and all fell on the right parity. The ``ring`` run now reads node 0's
+``STAT0`` and ``STAT2`` 24 times, 100 core cycles apart, and the ring clock's
+drift (0.75% slow of four core periods) spreads the snapshots over both
+parities. With the mutant on, 12 of the 24 ``STAT2`` reads return 0x20 in
+place of 0x00. The store-beat unit's in-flight read flags, without their
+reset, let reads in flight across a one- or two-cycle core reset arrive
+after it. The ``core_reset`` run now gives such resets while a store reads
+its beats, with and without back-pressure at delays of 4 to 22 cycles, and
+each is followed by a store whose 16 beats must be its own. With the mutant
+on, stale beats come out ahead of the new store's (commit ``9ada4bd``). The
+``ring`` run grows from 13,964 to 16,350 cycles and ``core_reset`` from
+7,028 to 8,605. Every other mutant of the draw gives the same result in
+those two runs as before.
+
 .. list-table::
    :header-rows: 1
 
-   * - Draw
-     - Before (tree of ``739ac8c``)
-     - After (tree of ``26880ea``)
-   * - top, sign-off draw, all and control
+   * - Draw, all and control
+     - Tree of ``739ac8c``
+     - Tree of ``26880ea``
+     - Tree of ``9ada4bd``
+   * - top, sign-off draw
      - 96.7% and 80%
      - 96.7% and 85%
-   * - partition, sign-off draw, all and control
+     - 96.7% and 85%
+   * - top, ``--seed 2``
+     - 86.7% and 90%
+     - 86.7% and 90%
+     - 86.7% and 100%
+   * - top, ``--seed 3``
+     - 90% and 100%
+     - 90% and 100%
+     - 90% and 100%
+   * - partition, sign-off draw
      - 90% and 80%
      - 90% and 80%
-   * - top, ``--seed 2`` and ``--seed 3``
-     - 86.7% and 90%, 90% and 100%
-     - the same
-   * - partition, ``--seed 2`` and ``--seed 3``
-     - 96.7% and 75%, 90% and 95%
-     - the same
+     - 90% and 80%
+   * - partition, ``--seed 2``
+     - 96.7% and 75%
+     - 96.7% and 75%
+     - 96.7% and 75%
+   * - partition, ``--seed 3``
+     - 90% and 95%
+     - 90% and 95%
+     - 90% and 95%
 
-The draws with a seed ran as mutant-only runs of the sign-off command, each
-with its own ``--out``. The project's scripts (flat timing, scan shift,
-floorplan and electrical figures) passed again on the runs of ``26880ea``.
+The sign-off draws come from the whole runs on each tree, and the draws with
+a seed from mutant-only runs of the sign-off command, each with its own
+``--out``. The partition's remaining survivors in every draw are of the
+kinds that the coverage record explains. The project's scripts (flat
+timing, scan shift, floorplan and electrical figures) passed on the runs of ``26880ea`` and of ``9ada4bd`` with the figures of
+the runs before. ``make ci`` passed on the tree of ``9ada4bd``.
