@@ -62,7 +62,17 @@ module vec_uop_queue (
   assign from_entries = head_open && (stored != 3'd0);
   assign bypass = head_open && (stored == 3'd0) && push;
   assign store = push && !bypass;
-  assign oldest = entry[read_pointer];
+
+  // The read pointer wraps at ENTRIES - 1 and never holds 7 after a reset.
+  // That value reads entry 0, so that no read passes the end of the array.
+  always_comb begin
+    oldest = entry[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (read_pointer == 3'(e)) begin
+        oldest = entry[e];
+      end
+    end
+  end
 
   // the listed and reserved bits live on as flags alone
   assign next_head = (stored != 3'd0) ? {oldest[79:48], oldest[46:32], oldest[30:0]} : {incoming[79:48], incoming[46:32], incoming[30:0]};
