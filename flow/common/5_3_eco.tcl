@@ -11,11 +11,11 @@ write_spef $build/5_3_eco.spef
 read_spef $build/5_3_eco.spef
 report_stage 5_3_before_eco
 
-# pads on SLVT buffers, as at the earlier stages
-set slower [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
-set_dont_use $slower
-repair_timing -hold -hold_margin 5
-unset_dont_use $slower
+# Setup too is read again on the extracted wires: the routed grant loop of
+# the top came out up to 13 ps short of the global route's estimate. Paths
+# within 5 ps of the period are mended first, then hold is padded on SLVT
+# buffers, as at the earlier stages.
+repair_setup_then_hold 5 5
 detailed_placement
 global_route -end_incremental
 check_placement
