@@ -14,7 +14,7 @@ index word with three rounds reach 6.6. Each round synthesized at about
 
 The second split arbitration into a registered selection stage (four
 candidates a lane, the incoming group and a landing gather index taken by
-bypass) and a pick of two rounds. It passed all 16 runs of the testbench,
+bypass) and a pick of two rounds. It passed every run of the testbench,
 but the pick still ran its rounds in series and gave reads back when a
 completing read lacked its write slot, about 75 gate levels.
 
