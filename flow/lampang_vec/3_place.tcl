@@ -13,6 +13,23 @@ stitch_scan_chains core_clk ring_clk 20 4 $strip
 # a buffer at every port that switches, as sign-off asks
 buffer_ports -inputs -outputs
 
+# Each functional port's net keeps its one buffer. Without this, setup
+# repair at the global route moved a load of sq_uop_data[22] ahead of the
+# port's buffer, which sign-off's port-buffer check fails. The scan ports
+# are left out: they are timed at the shift clock, where setup repair has
+# nothing to mend, and the nets from scan_in to the chains' far ends need
+# the buffers that repair_design gives them for slew.
+set port_nets 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name]} {
+    continue
+  }
+  [[$block findBTerm $name] getNet] setDoNotTouch 1
+  incr port_nets
+}
+puts "nets of $port_nets ports left as buffered"
+
 # timing-driven placement with the chains in
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
