@@ -37,3 +37,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-23,lampang_vec,6_final,5.0,0.0,7.0,0,0,54740,9c45227
 2026-12-23,vec_part,6_final,14.7,0.0,7.9,0,0,7232,9c45227 (rebuilt from an empty build folder)
 2026-12-23,lampang_vec,6_final,5.0,0.0,7.0,0,0,54740,9c45227 (rebuilt from an empty build folder)
+2026-12-24,lampang_vec,3_place,34.0,0.0,-1.6,,,54481,25a5944 (micro-op queue read; partitions at their port budgets)
+2026-12-24,lampang_vec,6_final,-13.4,-265.1,7.1,0,0,54481,25a5944 (ECO mended hold alone; not kept)
+2026-12-24,lampang_vec,6_final,1.0,0.0,7.1,0,0,54481,a475250 (ECO mends setup; a load ahead of a port buffer; not kept)
+2026-12-24,lampang_vec,3_place,34.2,0.0,-1.9,,,54481,c564a85+scan ports held too (partitions at their port budgets; not kept)
+2026-12-24,lampang_vec,6_final,5.0,0.0,7.2,0,0,54481,c564a85+scan ports held too (slew at scan_in[20]; not kept)
+2026-12-24,lampang_vec,3_place,40.4,0.0,-2.5,,,54481,c564a85 (functional port nets held; partitions at their port budgets)
+2026-12-24,lampang_vec,6_final,1.6,0.0,7.1,0,0,54481,c564a85

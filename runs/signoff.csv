@@ -3,19 +3,19 @@ lampang_vec,bench_cycles,3805
 lampang_vec,bench_ew_elems_per_kcycle,5153
 lampang_vec,bench_gather_cpl_latency,21
 lampang_vec,bench_gather_elems_per_kcycle,3496
-lampang_vec,cell_area_um2,12844.1
-lampang_vec,core_area_um2,53706.5
-lampang_vec,die_area_um2,54740.3
+lampang_vec,cell_area_um2,12831.3
+lampang_vec,core_area_um2,53449.5
+lampang_vec,die_area_um2,54481
 lampang_vec,excepted_endpoints,144
 lampang_vec,exceptions,6
-lampang_vec,hold_slack_ns,0.006964
+lampang_vec,hold_slack_ns,0.007138
 lampang_vec,max_delays_ns,11
 lampang_vec,period_ns,1
-lampang_vec,power_mw,194.059
-lampang_vec,setup_slack_ns,0.016715
-lampang_vec,synth_cells,65891
+lampang_vec,power_mw,194.014
+lampang_vec,setup_slack_ns,0.008748
+lampang_vec,synth_cells,65486
 lampang_vec,timed_endpoints,43682
-lampang_vec,wire_length_um,817163
+lampang_vec,wire_length_um,834044
 vec_part,bench_cycles,3805
 vec_part,bench_ew_elems_per_kcycle,5153
 vec_part,bench_gather_cpl_latency,21
