@@ -13,13 +13,13 @@ of branches at each level. No place in the RTL switches coverage off.
      - Branches
      - Run
    * - ``lampang_vec``
-     - 100% (1,449 of 1,449)
-     - 100% (530 of 530)
-     - whole sign-off of the top, tree of commit 9ada4bd, layout of 9c45227
+     - 100% (1,454 of 1,454)
+     - 100% (532 of 532)
+     - whole sign-off of the top, tree and layout of commit c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 9ada4bd, layout of
+     - whole sign-off of the partition, tree of commit 3ab61f9, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
