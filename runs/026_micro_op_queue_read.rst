@@ -121,3 +121,12 @@ the top's second and third draws (``--seed 2`` and ``--seed 3``) score
 and 95%, each with the survivors that the coverage record explains. The
 throughput figures are unchanged (5,153 and 3,496 listed elements per
 1,000 cycles).
+
+The top's seven further DRC draws (``--seed 2`` to ``--seed 8``, DRC-only
+runs of the sign-off command, each with its own ``--out``) were repeated on
+the layout of ``c564a85``, and all passed with no marker outside the rules
+that stock blocks break too. With the sign-off draw they cover 270 of the
+die's 570 windows, 37 of them over the partitions
+(``scripts/drc_windows.py``), against 270 and 40 on the earlier layout.
+As before, the strip south of the partitions and most windows over them
+were not drawn. The partition's draws stand, since its layout is unchanged.
