@@ -40,5 +40,9 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(stream)
+# Without time stamps the stream repeats byte for byte from the same DEF, so
+# the stages after it redo only when the layout itself changes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(stream, save)
 print("wrote %s: %d cells under %s" % (stream, len(top.called_cells()), top.name))
