@@ -65,6 +65,7 @@ RING_DROPPED = 0x10
 RING_GAP = 0x20
 
 RECORDS_MAX = 16384
+CANCELLATION_ROUNDS = 12
 FULL_MASK = (1 << 128) - 1
 
 
@@ -435,6 +436,31 @@ def case_fp(case):
     case.phase()
     case.check_registers(range(18, 22))
     case.sync()
+
+    # Which of a block's two sums and counts the adder takes follows the
+    # carry out of the blocks below it, and that carry depends on how the
+    # multiplier's carry-save rows split the sum, not on the result alone.
+    # One inexact cancellation a lane at each depth left some of those
+    # choices untried, so it is repeated CANCELLATION_ROUNDS times more, from
+    # a generator of its own so that the cases above stay as they were.
+    extra = random.Random(case.seed * 7919 + 1)
+    for _ in range(CANCELLATION_ROUNDS):
+        case.phase()
+        for group in range(3):
+            for negative in range(2):
+                register = 6 * group + 3 * negative
+                columns = zip(*(cancelling_operands(extra, 16 * group + e // 8, negative, 0)
+                                for e in range(128)))
+                for offset, values in enumerate(columns):
+                    case.load(register + offset, list(values))
+        case.sync()
+        case.phase()
+        for triple in range(6):
+            case.fp(vm.FP_FMADD, 18 + triple, 3 * triple, 3 * triple + 1, 3 * triple + 2)
+        case.sync()
+        case.phase()
+        case.check_registers(range(18, 24))
+        case.sync()
 
 
 def power_addend_operands(rng):
