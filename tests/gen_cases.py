@@ -462,6 +462,34 @@ def case_fp(case):
         case.check_registers(range(18, 24))
         case.sync()
 
+    # additions whose carry runs through a long run of ones in the larger
+    # operand: b is 2^d above a with d = 16*half + e//8, the low 19 to 23 bits
+    # of its fraction set, and the sum's leading one stays in the adder block
+    # that the carry reaches. Each lane sees every d from 0 to 31 four times.
+    case.phase()
+    for pair in range(4):
+        small = []
+        large = []
+        for e in range(128):
+            distance = 16 * (pair % 2) + e // 8
+            sign = extra.getrandbits(1) << 31
+            exponent = extra.randint(90, 110)
+            run = extra.randint(19, 23)
+            fraction = (extra.getrandbits(23) | ((1 << run) - 1)) & 0x7FFFFF
+            small.append(sign | (exponent << 23) | extra.getrandbits(23))
+            large.append(sign | ((exponent + distance) << 23) | fraction)
+        case.load(2 * pair, small)
+        case.load(2 * pair + 1, large)
+    case.sync()
+    case.phase()
+    for pair in range(4):
+        case.fp(vm.FP_FADD, 18 + pair, 2 * pair, 2 * pair + 1)
+        case.fp(vm.FP_FADD, 22 + pair, 2 * pair + 1, 2 * pair)
+    case.sync()
+    case.phase()
+    case.check_registers(range(18, 26))
+    case.sync()
+
 
 def power_addend_operands(rng):
     exponent_a = rng.randint(110, 140)
