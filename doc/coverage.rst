@@ -15,11 +15,12 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,454 of 1,454)
      - 100% (532 of 532)
-     - whole sign-off of the top, tree and layout of commit c564a85
+     - whole sign-off of the top, tree of commit 9349f89, layout of
+       c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 3ab61f9, layout of
+     - whole sign-off of the partition, tree of commit 9349f89, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -34,7 +35,9 @@ line or branch. So were three cases written against a second draw of the
 partition's mutants (sign-off's ``--seed 2``): a status read held across a
 core reset (``ring_reset``), negative fused sums that start just below the
 top of the second adder block (``fp``), and a third collector entry filled
-from port 1 (``gather_scatter``).
+from port 1 (``gather_scatter``), and the two ``fp`` cases written against
+the fourth and fifth draws (repeated inexact cancellations, and additions
+whose carry runs through a long run of ones).
 
 Mutants
 -------
@@ -201,3 +204,100 @@ and fails with the mutant on. The others change nothing at the ports:
      - The flag is read only while a frame is held, and the header that
        holds a frame clears it. The sender keeps one frame on the ring at a
        time, so no other header arrives while a frame is held.
+
+A fourth and a fifth draw (``--seed 4`` and ``--seed 5``) on the tree of
+``7713583`` passed at the top (100% and 100%, 90% and 85%) and at the
+partition's fourth draw (96.7% and 80%), and failed the partition's fifth
+(83.3%, 25 of 30, against 85%). Two of the partition's survivors could be
+shown at the ports, and the ``fp`` run now catches both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - the leading-ones count of the sixth adder block, for a carry into
+       it, misreading its third bit (fifth draw)
+     - The inexact cancellations are repeated twelve more times, so that
+       each lane meets every cancellation depth in both signs thirteen
+       times. The carry into a block depends on how the multiplier's
+       carry-save rows split the sum, so one sample a lane and depth left
+       this count untried in lane 0.
+   * - the leading-zeros count of the second adder block, for a carry into
+       it, ignoring its bits 5 and 4 (fourth draw)
+     - Additions whose carry runs through 19 to 23 low ones of the larger
+       operand, at every alignment from 0 to 31 in each lane and in both
+       operand orders. Only such a carry reaches the second block of an
+       addition while the sum's leading one stays in it.
+
+After both cases the partition's fourth and fifth draws score 100% and
+80%, and 86.7% and 85%, and its second and third draws and all four of the
+top's are unchanged. The cases were checked first on the FMA unit
+testbench with copies of the two mutants, outside the repository. The
+partition's other survivors of these draws change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Why the top's ports cannot show it
+   * - the leading-ones count of the lowest adder block for a carry-in of
+       0, its lower bit forced
+     - The count changes only when both bits of that block are 0, and it
+       is read only when every higher block is empty, that is for a
+       magnitude of 0. A negative sum has a magnitude of at least 1: the
+       addend then lies above the product with no bits below the frame,
+       so the forward carry-in is 1 and the magnitude is the addend less
+       the product. The FMA unit testbench found no difference with a copy
+       of this mutant on 95,000 vectors.
+   * - the adder's top carry for a carry-in of 0 forced to 1 when the
+       upper three block groups do not generate one
+     - That carry decides the sign only of a subtraction whose addend has
+       bits below the frame. The addend is then below the product, so the
+       difference is positive and the true carry is 1 already. The same
+       95,000 vectors found no difference with a copy of this mutant.
+   * - bit 2 of the operation that port 1 writes into collector entry 1
+     - Port 1 writes an element's last operand only in the cycle in which
+       port 0 writes into the same entry (X's two reads complete it). An
+       element reaches entry 1 only when entry 0 holds another, which
+       makes it Y, and Y's first read leaves a two-source element one read
+       for X's single read on port 0. Only three-source operations, whose
+       operation codes have bit 2 clear, complete in entry 1 from port 1.
+       A probe over the twelve runs, kept outside the repository, counted
+       406 port-1 writes into entry 1 of lane 0 of ``u_part_nw`` in a
+       cycle that completed the element, all of them for the four fused
+       multiply-adds and none with bit 2 set. The argument above is
+       reasoned from the dispatch's rules, not proved.
+   * - a CTRL write frame that marks CTRL written in every ring cycle of
+       the frame
+     - Of the kinds in the first table: the ring side starts handshakes
+       back to back until the next header, each loading the core copy with
+       the ring register.
+
+The top's own survivors of the fifth draw were studied less far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - What is known
+   * - lane 6's age key set to that of an address-unit head whenever it
+       has an X cell
+     - Lane 6 then wins contested banks and write slots ahead of older
+       lanes. Every run's results are unchanged, and so are the
+       workload's figures (5,153 and 3,496 elements per 1,000 cycles,
+       3,805 cycles). Whether some order of requests could show it was not
+       established.
+   * - lane 4's second free collector entry computed with entry 2's busy
+       bit inverted
+     - The second free entry is entry 2 only when an address-unit read
+       and a new Y cell both need an entry while one of entries 0 and 1 is
+       busy. The twelve runs reach that three times, in lanes 0, 1 and 2.
+       A trial case outside the repository reached it once in lane 4, and
+       the mutant still changed nothing at the ports; why was not
+       established.
+   * - bit 19 of partition ``u_part_ne``'s count of issued elements stuck
+       at 0
+     - The count reaches bit 19 after 524,288 elements through one
+       partition, far beyond the bench's time limit of 40 seconds for all
+       runs. A ``STAT`` read after that many elements would show it.

@@ -44,3 +44,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-24,lampang_vec,6_final,5.0,0.0,7.2,0,0,54481,c564a85+scan ports held too (slew at scan_in[20]; not kept)
 2026-12-24,lampang_vec,3_place,40.4,0.0,-2.5,,,54481,c564a85 (functional port nets held; partitions at their port budgets)
 2026-12-24,lampang_vec,6_final,1.6,0.0,7.1,0,0,54481,c564a85
+2026-12-24,vec_part,6_final,14.7,0.0,7.9,0,0,7232,7713583 (fresh clone and empty build folder; equal byte for byte)
+2026-12-24,lampang_vec,6_final,1.6,0.0,7.1,0,0,54481,7713583 (fresh clone and empty build folder; equal byte for byte)
