@@ -66,6 +66,7 @@ RING_GAP = 0x20
 
 RECORDS_MAX = 16384
 CANCELLATION_ROUNDS = 12
+GATHER_ROUNDS = 96
 FULL_MASK = (1 << 128) - 1
 
 
@@ -773,6 +774,28 @@ def case_gather_scatter(case):
     case.phase()
     case.check_registers([29, 30, 31])
     case.sync()
+
+    # The same three micro-ops with random index banks and a random set of
+    # lanes in the second gather, GATHER_ROUNDS times, from a generator of
+    # their own. Between them the rounds bring every lane to start a new Y
+    # cell in its third collector entry beside an address-unit read, while
+    # its second entry is still busy and its first is free.
+    extra = random.Random(case.seed * 7919 + 2)
+    for _ in range(GATHER_ROUNDS):
+        offset = [extra.randrange(16) for _ in range(8)]
+        case.phase()
+        for register in (27, 28):
+            case.load(register, [16 * extra.randrange(8) + offset[e % 8] for e in range(128)])
+        case.mask_load(5, extra.getrandbits(16) << 64)
+        case.sync()
+        case.phase(no_gaps=True)
+        case.gather(29, 1, 28, xi=3, listed=1)
+        case.gather(30, 1, 27, xi=5, listed=1)
+        case.fp(vm.FP_FMADD, 31, 17, 1, 5)
+        case.sync()
+        case.phase()
+        case.check_registers([29, 30, 31])
+        case.sync()
 
 
 def unit_values(rng):
