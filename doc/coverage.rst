@@ -15,12 +15,12 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,454 of 1,454)
      - 100% (532 of 532)
-     - whole sign-off of the top, tree of commit 9349f89, layout of
+     - whole sign-off of the top, tree of commit 1fe5cb3, layout of
        c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 9349f89, layout of
+     - whole sign-off of the partition, tree of commit 1fe5cb3, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -37,7 +37,8 @@ core reset (``ring_reset``), negative fused sums that start just below the
 top of the second adder block (``fp``), and a third collector entry filled
 from port 1 (``gather_scatter``), and the two ``fp`` cases written against
 the fourth and fifth draws (repeated inexact cancellations, and additions
-whose carry runs through a long run of ones).
+whose carry runs through a long run of ones), and the repeated third-entry
+case of ``gather_scatter``.
 
 Mutants
 -------
@@ -230,9 +231,10 @@ shown at the ports, and the ``fp`` run now catches both:
        operand orders. Only such a carry reaches the second block of an
        addition while the sum's leading one stays in it.
 
-After both cases the partition's fourth and fifth draws score 100% and
-80%, and 86.7% and 85%, and its second and third draws and all four of the
-top's are unchanged. The cases were checked first on the FMA unit
+With both cases and the third below (tree of ``1fe5cb3``) the partition's
+fourth and fifth draws score 100% and 85%, and 86.7% and 85%, the top's
+fifth 93.3% and 85%, and the second and third draws of both levels and the
+top's fourth are unchanged. The cases were checked first on the FMA unit
 testbench with copies of the two mutants, outside the repository. The
 partition's other survivors of these draws change nothing at the ports:
 
@@ -274,7 +276,27 @@ partition's other survivors of these draws change nothing at the ports:
        back to back until the next header, each loading the core copy with
        the ring register.
 
-The top's own survivors of the fifth draw were studied less far:
+One survivor of the top's fifth draw could be shown at the ports, and the
+``gather_scatter`` run now catches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - lane 4's second free collector entry computed with entry 2's busy
+       bit inverted
+     - The second free entry is entry 2 only when an address-unit read and
+       a new Y cell both need an entry while entry 1 is busy and entry 0
+       free, and the mutant then gives Y entry 0 beside the address-unit
+       read. The twelve runs granted such a read three times, in lanes 0,
+       1 and 2 only. The run's third-entry case is now repeated 96 times
+       with random index banks and a random set of lanes in its second
+       gather, which a probe outside the repository saw grant such a read
+       in every lane (lane 7 once). With the mutant the micro-ops never
+       complete and the phase watchdog fails the run.
+
+The other two were studied less far:
 
 .. list-table::
    :header-rows: 1
@@ -287,14 +309,6 @@ The top's own survivors of the fifth draw were studied less far:
        lanes. Every run's results are unchanged, and so are the
        workload's figures (5,153 and 3,496 elements per 1,000 cycles,
        3,805 cycles). Whether some order of requests could show it was not
-       established.
-   * - lane 4's second free collector entry computed with entry 2's busy
-       bit inverted
-     - The second free entry is entry 2 only when an address-unit read
-       and a new Y cell both need an entry while one of entries 0 and 1 is
-       busy. The twelve runs reach that three times, in lanes 0, 1 and 2.
-       A trial case outside the repository reached it once in lane 4, and
-       the mutant still changed nothing at the ports; why was not
        established.
    * - bit 19 of partition ``u_part_ne``'s count of issued elements stuck
        at 0

@@ -54,9 +54,18 @@ unit testbench with a copy of its mutant, outside the repository:
 * four register pairs of additions whose carry runs through a long run of
   ones in the larger operand, at every alignment (``9349f89``).
 
-The ``fp`` run now takes 29,938 cycles (11,581 before), and the twelve runs
-still pass with the same throughput figures. All draws on the tree of
-``9349f89`` (mutant-only runs, each with its own ``--out``), against those
+One survivor of the top's fifth draw could be shown too: a lane's second
+free collector entry with entry 2's busy bit inverted, which gives a new Y
+cell the entry of the address-unit read beside it. The state that shows it
+arose in lanes 0 to 2 only. The ``gather_scatter`` run's third-entry case is
+now repeated 96 times with random index banks and lanes (``1fe5cb3``), which
+a probe outside the repository saw reach the state in every lane; with the
+mutant the phase watchdog fails the run.
+
+The ``fp`` run now takes 29,938 cycles (11,581 before) and
+``gather_scatter`` 33,312, and the twelve runs still pass with the same
+throughput figures. All draws on the tree of
+``1fe5cb3`` (mutant-only runs, each with its own ``--out``), against those
 on the earlier bench (seeds 2 and 3 from record "Micro-op queue read and the
 top's port nets", seeds 4 and 5 from the tree of ``7713583``):
 
@@ -65,7 +74,7 @@ top's port nets", seeds 4 and 5 from the tree of ``7713583``):
 
    * - Draw
      - Before
-     - After (``9349f89``)
+     - After (``1fe5cb3``)
    * - partition, ``--seed 2``
      - 96.7% and 75%
      - 96.7% and 75%
@@ -74,7 +83,7 @@ top's port nets", seeds 4 and 5 from the tree of ``7713583``):
      - 90% and 95%
    * - partition, ``--seed 4``
      - 96.7% and 80%
-     - 100% and 80%
+     - 100% and 85%
    * - partition, ``--seed 5``
      - 83.3% and 85% (fails)
      - 86.7% and 85%
@@ -89,17 +98,17 @@ top's port nets", seeds 4 and 5 from the tree of ``7713583``):
      - 100% and 100%
    * - top, ``--seed 5``
      - 90% and 85%
-     - 90% and 85%
+     - 93.3% and 85%
 
 The remaining survivors of the new draws, and what is known of each, stand
-in the coverage record. Three of the top's fifth draw were not settled: the
-age key of one lane, a second free collector entry, and bit 19 of a status
-count, which the bench's time limit cannot reach.
+in the coverage record. Two of the top's fifth draw were not settled: the
+age key of one lane, and bit 19 of a status count, which the bench's time
+limit cannot reach.
 
 Whole runs
 ----------
 
-Both levels' whole runs with ``--record`` on the tree of ``9349f89``
+Both levels' whole runs with ``--record`` on the tree of ``1fe5cb3``
 ended as before, with every figure of the table of recorded sign-off figures
 unchanged:
 
