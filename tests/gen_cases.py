@@ -67,6 +67,7 @@ RING_GAP = 0x20
 RECORDS_MAX = 16384
 CANCELLATION_ROUNDS = 12
 GATHER_ROUNDS = 96
+SCALAR_ROUNDS = 2
 FULL_MASK = (1 << 128) - 1
 
 
@@ -662,6 +663,28 @@ def case_int(case):
     case.mask_load(4, random_mask(rng, 0.5), func=3, listed=1, vd=4)
     case.integer(vm.INT_MOV, 18, 2, 31, xi=4, listed=1, scalar=1,
                  scalar_value=0x12345678)
+    case.sync()
+    case.phase()
+    case.check_registers()
+    case.sync()
+
+    # scalars from every queue entry: a dense micro-op holds the head of a
+    # burst of scalar micro-ops, which therefore pass through the queue's
+    # entries in turn, and each run of fourteen carries seven scalars and
+    # their complements, so that every entry delivers every scalar bit as
+    # 0 and as 1 whatever entry the burst starts in
+    burst = random.Random(case.seed * 7919 + 3)
+    case.phase(no_gaps=True)
+    case.integer(vm.INT_ADD, 12, 0, 1)
+    scalars = []
+    for _ in range(SCALAR_ROUNDS):
+        values = [burst.getrandbits(32) for _ in range(7)]
+        scalars += values + [value ^ vm.MASK32 for value in values]
+    destinations = list(range(13, 32))
+    for position, value in enumerate(scalars):
+        source = 12 if position == 0 else burst.randrange(12)
+        case.integer(vm.INT_XOR, destinations[position % len(destinations)],
+                     source, 0, scalar=1, scalar_value=value)
     case.sync()
     case.phase()
     case.check_registers()
