@@ -958,6 +958,28 @@ def case_mask(case):
     case.check_registers([20, 21])
     case.sync()
 
+    # a mask load must wait for an older listed micro-op that still has its
+    # list to read: dense micro-ops ahead of that micro-op hold its list in
+    # the element generator, while the mask load's own mask is offered at
+    # once and would compress in a few cycles
+    # The listed micro-op itself first waits at the head for an older mask
+    # load of its register, whose compression takes longer the denser its
+    # mask, so that the wait is of both odd and even lengths.
+    held = random.Random(case.seed * 7919 + 4)
+    for density in (0.2, 0.35, 0.5, 0.65, 0.8, 0.95):
+        case.phase(no_gaps=True)
+        case.fp(vm.FP_FMADD, 24, 12, 13, 14)
+        case.fp(vm.FP_FMADD, 25, 15, 16, 17)
+        case.fp(vm.FP_FMADD, 26, 18, 19, 20)
+        case.mask_load(12, random_mask(held, density))
+        case.integer(vm.INT_ADD, 27, 1, 2, xi=12, listed=1)
+        case.mask_load(12, random_mask(held, 0.5))
+        case.integer(vm.INT_SUB, 28, 3, 4, xi=12, listed=1)
+        case.sync()
+        case.phase()
+        case.check_registers([24, 25, 26, 27, 28])
+        case.sync()
+
 
 # configuration ring
 
@@ -1065,6 +1087,30 @@ def case_ring(case):
     for k in range(24):
         case.ring(0, 0, 1, delay=100 * k)
         case.ring(0, 0, 3)
+    case.sync()
+
+    # a CTRL write starts a handshake but takes no new snapshot: after 300
+    # completions and 320 elements a partition, and a CTRL write to every
+    # node, STAT1 and STAT2 still return the bytes of the last STAT0 read.
+    # the reads wait until the handshakes have ended.
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 1)
+    case.sync()
+    case.phase()
+    for _ in range(300):
+        case.uop(vm.CLASS_ILLEGAL)
+    for k in range(10):
+        case.integer(vm.INT_ADD, 20 + k, k, k + 1)
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 1, 0, 0x00)
+    case.sync()
+    case.phase()
+    for node in range(vm.NODES):
+        case.ring(node, 0, 2, delay=100 if node == 0 else 0)
+        case.ring(node, 0, 3)
     case.sync()
 
 
@@ -1419,6 +1465,26 @@ def case_hazards(case):
             case.integer(vm.INT_ADD, 7, 10, 11, xi=7, listed=1)
             case.fp(vm.FP_FMADD, 20, 10, 11, written, xi=8, listed=1)
             case.store(20)
+            case.sync()
+
+    # a load into the register that an older dense FMA reads as vs3, with the
+    # FMA in each slot. load beats take their banks ahead of every lane and
+    # the FMA reads vs3 last in each element, so a load issued early would
+    # overwrite elements that the FMA has still to read. vs3 is 17 and 26,
+    # which differ in every bit but bit 4. an empty listed micro-op between
+    # them has the load checked against the FMA's slot, not against the head.
+    later = random.Random(case.seed * 7919 + 5)
+    for slot in range(8):
+        for source in (17, 26):
+            case.phase(no_gaps=True)
+            for k in range(slot):
+                case.integer(vm.INT_ADD, k, 8, 9, xi=3, listed=1)
+            case.fp(vm.FP_FMADD, 21, 10, 11, source)
+            case.integer(vm.INT_ADD, 7, 10, 11, xi=7, listed=1)
+            case.load(source, [fp_value(later) for _ in range(128)])
+            case.sync()
+            case.phase()
+            case.check_registers([21, source])
             case.sync()
 
 
