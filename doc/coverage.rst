@@ -15,12 +15,12 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,454 of 1,454)
      - 100% (532 of 532)
-     - whole sign-off of the top, tree of commit 1fe5cb3, layout of
+     - whole sign-off of the top, tree of commit 4dd80de, layout of
        c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 1fe5cb3, layout of
+     - whole sign-off of the partition, tree of commit 4dd80de, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -37,8 +37,11 @@ core reset (``ring_reset``), negative fused sums that start just below the
 top of the second adder block (``fp``), and a third collector entry filled
 from port 1 (``gather_scatter``), and the two ``fp`` cases written against
 the fourth and fifth draws (repeated inexact cancellations, and additions
-whose carry runs through a long run of ones), and the repeated third-entry
-case of ``gather_scatter``.
+whose carry runs through a long run of ones), the repeated third-entry
+case of ``gather_scatter``, and the cases written against the sixth to
+ninth draws (scalars from every micro-op queue entry in ``int``, a CTRL
+handshake after a status read in ``ring``, a held list in ``mask``, and a
+load behind an FMA that reads its register in ``hazards``).
 
 Mutants
 -------
@@ -315,3 +318,170 @@ The other two were studied less far:
      - The count reaches bit 19 after 524,288 elements through one
        partition, far beyond the bench's time limit of 40 seconds for all
        runs. A ``STAT`` read after that many elements would show it.
+
+Sixth to ninth draws
+--------------------
+
+Four more draws (``--seed 6`` to ``--seed 9``) were first run on the tree
+of ``1fe5cb3`` at both levels (seeds 6 and 7 at the partition, 6 to 9 at
+the top). Four survivors of the top's seventh, eighth and ninth draws could
+be shown at the ports, and the testbench now catches each of them
+(``48486d5`` and ``4dd80de``). Each case was seen to fail with its mutant
+on, from a start of zeros and from a random start, and to pass without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - bit 28 of the scalar read from the micro-op queue's entry 1 forced
+       to 1 (seventh draw)
+     - ``int``: a dense micro-op holds the head while 28 scalar XOR
+       micro-ops queue behind it, seven scalars and their complements
+       twice, so that every queue entry delivers every scalar bit as 0 and
+       as 1 whatever entry the burst starts in
+   * - the ring master's status copy loaded at the end of every handshake,
+       not only one that a ``STAT0`` read started (ninth draw)
+     - ``ring``: a ``STAT0`` read of every node, then 300 completions and
+       320 elements a partition, then a CTRL write to every node, then
+       ``STAT1`` and ``STAT2`` reads, which must return the bytes of the
+       first snapshot
+   * - the head's index-read flag toggled in every cycle that the head
+       waits (eighth draw)
+     - ``mask``: three dense FMAs hold a listed micro-op's list in the
+       element generator while a mask load of its index register waits
+       behind it. The listed micro-op first waits at the head for an
+       older mask load of that register, whose mask has six densities, so
+       that the wait is of both odd and even lengths. With the mutant the
+       second mask load issues early and the listed micro-op reads its new
+       list, or the run hangs.
+   * - one slot's copy of a third source compared against a younger
+       destination with its bit 3 forced to 1 (eighth draw)
+     - ``hazards``: a load into the register that an older dense FMA
+       reads as ``vs3`` (registers 17 and 26), with the FMA in each of the
+       eight slots and an empty listed micro-op between them, so that the
+       load is checked against the FMA's slot. Load beats take their banks
+       ahead of every lane, so a load issued early overwrites elements
+       that the FMA has still to read.
+
+The head's index-read flag of the eighth draw keeps no reset. With a
+start of zeros the ``mask`` run already failed, but the mutant runs start
+from random values, and with the flag at 1 the mutant only adds hazards, so
+the case above makes the wait's length vary.
+
+All four draws at both levels on the tree of ``4dd80de``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Partition
+     - Top
+   * - ``--seed 6``
+     - 93.3% and 65% (fails the control bar of 70%)
+     - 90% and 95%
+   * - ``--seed 7``
+     - 93.3% and 85%
+     - 96.7% and 80%
+   * - ``--seed 8``
+     - 93.3% and 75%
+     - 93.3% and 85%
+   * - ``--seed 9``
+     - 96.7% and 80%
+     - 93.3% and 95%
+
+The partition's sixth draw fails its control bar. Seven of its nine
+survivors lie in the ring node, whose partition CTRL register only keeps
+the lane clocks on, and the other survivors of these draws are of the
+kinds below. None of them could be shown at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Why the ports do not show it
+   * - a partition ring node's CTRL write that starts no handshake, a
+       handshake started without a pending value or started back to back,
+       a held CTRL loaded in other cycles, a core copy served without a
+       request, the loaded synchronizer inverted or held, and bit 1 of
+       the core copy of CTRL stuck at 1 (partition draws 6 to 9, top draws
+       7 and 9)
+     - Of the kinds in the first table: the core copy of a partition's
+       CTRL only keeps the lane clocks on, and the ring register that the
+       ring reads back is written as before.
+   * - a lane clock gate's test enable held or inverted (partition draws
+       7 and 9, top draw 9)
+     - Of the kinds in the first table: the gate only stays open.
+   * - a partition's snapshot loaded in every cycle, while the core is
+       in reset, or again while the handshake runs (partition draws 6 to
+       9, top draw 6)
+     - The snapshot is loaded again when the request is served after the
+       reset, and a snapshot taken later in the handshake is of the kind
+       in the table of the top's sign-off draw above.
+   * - a ring node's held header or data-seen flag loaded or cleared by
+       every header (partition draws 6 and 9)
+     - The flags are read only while a frame is held, and the sender keeps
+       one frame on the ring at a time, so no other header arrives then.
+   * - the collector's issue select when only port 1 completes, in either
+       of its forms (partition draws 6, 7 and 9)
+     - Of the kinds in the first table: the completing operand never
+       arrives on port 1 alone.
+   * - the operation that port 1 writes into collector entry 2 of lane 1
+       dropped (partition draw 6)
+     - Every completing grant writes port 0, which carries the operation
+       too, in the cycle that completes the element, so the entry's
+       operation is written again before it issues.
+   * - port 1's operand a written into collector entry 2 of lane 1 in
+       every cycle that port 1 writes an operand a (partition draw 6, and
+       the same in ``u_part_se`` in top draw 8)
+     - A probe outside the repository, with a copy of the mutant in each
+       lane of every partition, found no run failing, and counted no cycle
+       of the twelve runs in which port 1 wrote an operand a into another
+       entry while entry 2 held an operand a not yet issued. Whether the
+       arbiter can reach that order was not established.
+   * - the order in which finished slots send their completions
+       (top draw 6)
+     - Completions may come out of order, and which slot a micro-op takes
+       is not specified, so the ports cannot tell one order from another.
+   * - lane 7's count of free collector entries one too low when two
+       are free, lane 3's X allowed only with a free entry although it
+       needs none, and lane 3's Y read dropped with X's when X loses its
+       write slot (top draws 6 and 7)
+     - Each only delays a read; results and the workload's figures are
+       unchanged.
+   * - lane 6's count of free collector entries taking a busy entry 0 as
+       free (top draw 8)
+     - The count decides only whether X and Y may both take an entry. A
+       probe outside the repository counted every cycle of the
+       ``gather_scatter`` and ``random`` runs in which both needed one: at
+       least two entries were free in each, so the count never changed an
+       offer there. Whether the arbiter can reach that need with one entry
+       free was not established.
+   * - a request-queue row's same-bank flags kept when the rows shift
+       (top draw 8)
+     - The flags only keep X from asking for two reads in one bank, and
+       the pick itself grants a lane's port-1 read only in a bank that
+       its port-0 read does not ask for. Results and the workload's
+       figures are unchanged.
+   * - the request queue's row select for the next cycle taking the
+       entering row as live in every other row (top draw 9)
+     - Results are unchanged, but the workload's gather figure falls from
+       3,496 to 3,414 elements per 1,000 cycles. The bench holds no
+       throughput floor, since the sign-off goals check judges the
+       figures, so the mutant survives. This is a weakness of the bench.
+   * - the head's mask-load flag never loaded (top draw 7)
+     - The flag keeps no reset. From a start of zeros the ``mask`` run
+       fails with this mutant; from the random start of the mutant runs
+       the flag stayed at 1, so every micro-op counted as writing its
+       index register, which only adds hazards.
+   * - a partition ring node's pending status read kept through a ring
+       reset (top draw 8)
+     - It shows only if a ring reset falls between a ``STAT0`` header's
+       arrival and the start of its handshake, while an earlier handshake
+       still runs; ``STAT1`` to ``STAT3`` would then return a new
+       snapshot instead of 0. No run makes that order, and no case was
+       written: not settled.
+   * - a bit of the leading-ones count of the lowest adder block, for a
+       carry into it, in one lane (top draw 8)
+     - Not studied further; of the same family as the lowest-block
+       counts in the table of the fourth and fifth draws.
