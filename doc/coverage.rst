@@ -390,10 +390,11 @@ All four draws at both levels on the tree of ``4dd80de``:
      - 96.7% and 80%
      - 93.3% and 95%
 
-The partition's sixth draw fails its control bar. Seven of its nine
-survivors lie in the ring node, whose partition CTRL register only keeps
-the lane clocks on, and the other survivors of these draws are of the
-kinds below. None of them could be shown at the ports:
+The partition's sixth draw fails its control bar: five of its seven
+control survivors lie in the ring node, whose partition CTRL register only
+keeps the lane clocks on, and the other two in a lane's collector. The
+survivors of these draws not caught above are of the kinds below. None of
+them could be shown at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +464,8 @@ kinds below. None of them could be shown at the ports:
        the pick itself grants a lane's port-1 read only in a bank that
        its port-0 read does not ask for. Results and the workload's
        figures are unchanged.
-   * - the request queue's row select for the next cycle taking the
-       entering row as live in every other row (top draw 9)
+   * - the request queue's test for the entering row inverted in its row
+       select for the next cycle (top draw 9)
      - Results are unchanged, but the workload's gather figure falls from
        3,496 to 3,414 elements per 1,000 cycles. The bench holds no
        throughput floor, since the sign-off goals check judges the

@@ -8,10 +8,11 @@ The sign-off command's mutant check was run alone with ``--seed 6`` to
 ``--seed 9`` (each with its own ``--out``), first on the tree of
 ``1fe5cb3`` (partition seeds 6 and 7, top seeds 6 to 9). The partition's
 sixth draw failed its control bar (65%, 13 of 20, against 70%); the others
-passed. Each survivor was looked at with the draw's own mutant bench (its
-``+signoff_mutant`` switch) and, where the mutant's effect was unclear, with
-a copy of the RTL carrying the same change and a few print statements,
-compiled with the same Verilator command outside the repository.
+passed. The survivors were looked at in the netlist that the draw
+mutated, with the draw's own mutant bench (its ``+signoff_mutant`` switch)
+and, for three of them, with a copy of the RTL carrying the same change and
+a few print statements, compiled with the same Verilator command outside
+the repository. Several are explained by reasoning alone.
 
 Four survivors of the top's draws could be shown at the ports, and four
 cases now catch them (``48486d5``: ``int``; ``4dd80de``: ``ring``,
