@@ -89,12 +89,13 @@ skew between levels).
 DRC draws
 ---------
 
-Six more DRC-only draws of the top's layout of ``c564a85`` (``--seed 9`` to
-``--seed 14``, each about 13 to 15 minutes at eight threads) passed, with
-no marker outside the rules that stock blocks break too. They add 42
-windows to the 270 of the earlier eight (11, 6, 4, 10, 7 and 4): together
-the fourteen draws cover 312 of the 570 windows, 61 of them over the
-partitions (``scripts/drc_windows.py``; the sign-off draw is that of the
-top's whole run above). Each draw
-now adds 4 to 11 new windows, and the strip south of the partitions and
-most windows over them remain undrawn.
+Fourteen more DRC-only draws of the top's layout of ``c564a85``
+(``--seed 9`` to ``--seed 22``, each 13 to 16 minutes at seven or eight
+threads) passed, with no marker outside the rules that stock blocks break
+too. Seeds 9 to 14 add 42 windows to the 270 of the earlier eight (11, 6,
+4, 10, 7 and 4), and seeds 15 to 22 add 29 more (3, 6, 4, 5, 4, 3, 1 and
+3): together the twenty-two draws cover 341 of the 570 windows, 79 of them
+over the partitions (``scripts/drc_windows.py``; the sign-off draw is that
+of the top's whole run above). Each draw now adds a handful of windows, so
+further draws will not cover the die in reasonable time; the strip south
+of the partitions and most windows over them remain unchecked.
