@@ -572,8 +572,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
-clocks. Either can be asserted alone. A core reset that a single edge
-samples low has its full effect.
+clocks. Either can be asserted alone. A core reset or a ring reset that a
+single edge of its clock samples low has its full effect.
 
 A core reset empties the micro-op queue, the mask holder, the slots, the
 request queues, the collectors, the beat buffers and the completion FIFO,

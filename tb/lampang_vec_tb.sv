@@ -9,6 +9,12 @@ module lampang_vec_tb;
   localparam int RUN_CYCLES_MAX = 400000;
   localparam int RING_FRAME_TIMEOUT = 600;
   localparam int GATHER_LATENCY_LIMIT = 21;
+  // regression floors of the workload's figures: those of the built dispatch
+  // at collector depth 3. they lie below the specification's 6,000 and
+  // 4,000, which the sign-off goals check judges; a change that lowers
+  // either figure fails here until the floor is restated with its reason.
+  localparam int EW_FLOOR = 5153;
+  localparam int GATHER_FLOOR = 3496;
 
   localparam logic [7:0] KIND_UOP = 8'h01;
   localparam logic [7:0] KIND_MASK = 8'h02;
@@ -727,8 +733,20 @@ module lampang_vec_tb;
       return;
     end
     case (phase_figure)
-      FIGURE_EW: $display("FIGURE ew_elems_per_kcycle %0d", phase_elements * 1000 / span);
-      FIGURE_GATHER: $display("FIGURE gather_elems_per_kcycle %0d", phase_elements * 1000 / span);
+      FIGURE_EW: begin
+        $display("FIGURE ew_elems_per_kcycle %0d", phase_elements * 1000 / span);
+        if (phase_elements * 1000 / span < EW_FLOOR) begin
+          fail($sformatf("two-source figure %0d below its floor of %0d",
+                         phase_elements * 1000 / span, EW_FLOOR));
+        end
+      end
+      FIGURE_GATHER: begin
+        $display("FIGURE gather_elems_per_kcycle %0d", phase_elements * 1000 / span);
+        if (phase_elements * 1000 / span < GATHER_FLOOR) begin
+          fail($sformatf("gather figure %0d below its floor of %0d",
+                         phase_elements * 1000 / span, GATHER_FLOOR));
+        end
+      end
       FIGURE_LATENCY: begin
         $display("FIGURE gather_cpl_latency %0d", span);
         if (span > GATHER_LATENCY_LIMIT) begin

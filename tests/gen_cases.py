@@ -1348,6 +1348,30 @@ def case_ring_reset(case):
         case.ring(1, 0, 1, expected=count & 0xFF, other=0, gap=80)
         case.core_reset(delay=delay, length=40)
 
+    # a status read that arrives while the reload handshake after a ring
+    # reset still runs waits for the next handshake. a second ring reset
+    # before that handshake starts drops the read with its frame, so STAT1 to
+    # STAT3 read 0 afterwards. the delays step across the cycles in which the
+    # read waits, at every partition node, with resets of one and three edges.
+    case.phase()
+    for k in range(12):
+        case.integer(vm.INT_ADD, 20 + k % 8, k % 8, 8 + k % 8)
+    case.sync()
+    for node in range(1, vm.NODES):
+        count = case.model.partition_elements[vm.NODE_PARTITION[node]]
+        assert count >> 8, "partition count below 256"
+        for after in range(2, 10):
+            for length in (1, 3):
+                case.phase()
+                case.ring_reset(after=0, length=3)
+                case.ring_frame_any(vm.ring_header(node, 0, 1), 0,
+                                    flags=RING_DROPPED)
+                case.ring_reset(after=after, length=length)
+                # STAT1 again once the handshake that follows the reset ends
+                for register in (2, 3, 4, 2):
+                    case.ring(node, 0, register)
+                case.sync()
+
 
 # review cases and the scoreboard
 
