@@ -15,12 +15,12 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,454 of 1,454)
      - 100% (532 of 532)
-     - whole sign-off of the top, tree of commit 4dd80de, layout of
+     - whole sign-off of the top, tree of commit b8b0adf, layout of
        c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 4dd80de, layout of
+     - whole sign-off of the partition, tree of commit b8b0adf, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -41,7 +41,9 @@ whose carry runs through a long run of ones), the repeated third-entry
 case of ``gather_scatter``, and the cases written against the sixth to
 ninth draws (scalars from every micro-op queue entry in ``int``, a CTRL
 handshake after a status read in ``ring``, a held list in ``mask``, and a
-load behind an FMA that reads its register in ``hazards``).
+load behind an FMA that reads its register in ``hazards``), and the
+status read dropped by a second ring reset in ``ring_reset`` (section
+"Throughput floor and a dropped status read").
 
 Mutants
 -------
@@ -458,31 +460,68 @@ them could be shown at the ports:
        least two entries were free in each, so the count never changed an
        offer there. Whether the arbiter can reach that need with one entry
        free was not established.
-   * - a request-queue row's same-bank flags kept when the rows shift
-       (top draw 8)
-     - The flags only keep X from asking for two reads in one bank, and
-       the pick itself grants a lane's port-1 read only in a bank that
-       its port-0 read does not ask for. Results and the workload's
-       figures are unchanged.
-   * - the request queue's test for the entering row inverted in its row
-       select for the next cycle (top draw 9)
-     - Results are unchanged, but the workload's gather figure falls from
-       3,496 to 3,414 elements per 1,000 cycles. The bench holds no
-       throughput floor, since the sign-off goals check judges the
-       figures, so the mutant survives. This is a weakness of the bench.
    * - the head's mask-load flag never loaded (top draw 7)
      - The flag keeps no reset. From a start of zeros the ``mask`` run
        fails with this mutant; from the random start of the mutant runs
        the flag stayed at 1, so every micro-op counted as writing its
        index register, which only adds hazards.
-   * - a partition ring node's pending status read kept through a ring
-       reset (top draw 8)
-     - It shows only if a ring reset falls between a ``STAT0`` header's
-       arrival and the start of its handshake, while an earlier handshake
-       still runs; ``STAT1`` to ``STAT3`` would then return a new
-       snapshot instead of 0. No run makes that order, and no case was
-       written: not settled.
    * - a bit of the leading-ones count of the lowest adder block, for a
        carry into it, in one lane (top draw 8)
      - Not studied further; of the same family as the lowest-block
        counts in the table of the fourth and fifth draws.
+
+Throughput floor and a dropped status read
+------------------------------------------
+
+Two survivors of the top's eighth and ninth draws were left open above,
+and the testbench now catches both (``b8b0adf``). Each case was seen to
+fail with the draw's own mutant bench (its ``+signoff_mutant`` switch,
+compiled again with the new testbench), from a start of zeros and from a
+random start, and every run passes without it. On ``b8b0adf`` the top's
+eighth draw gives 93.3% and 95% (85% before) and its ninth 96.7% and 95%
+(93.3% before); the partition's sixth draw, run again, still gives 93.3%
+and 65%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutated logic
+     - Case that catches it
+   * - the request queue's test for the entering row inverted in its row
+       select for the next cycle (top draw 9)
+     - ``workload``: results are unchanged, but the gather figure falls
+       from 3,496 to 3,414 elements per 1,000 cycles. The run now fails
+       when either figure falls below that of the built dispatch at
+       collector depth 3 (5,153 and 3,496). These floors lie below the
+       specification's 6,000 and 4,000, which the sign-off goals check
+       judges; they hold the built design against a loss of throughput,
+       and a change that lowers either figure must restate its floor with
+       the reason.
+   * - a partition ring node's pending status read kept through a ring
+       reset (top draw 8, in ``u_part_ne``)
+     - ``ring_reset``: after a ring reset, a ``STAT0`` read of one node
+       arrives while the reload handshake still runs and waits for the
+       next one. A second ring reset, of one edge or of three, then falls
+       2 to 9 ring cycles after the read's header entered the ring, and
+       ``STAT1`` to ``STAT3`` must read 0, ``STAT1`` once more after the
+       handshake that follows the reset. With the mutant that handshake
+       takes a snapshot, and the last ``STAT1`` returns its byte 1. The
+       case runs at every partition node.
+
+The eighth draw, run again on ``b8b0adf``, also caught a third survivor
+with the floor: a request-queue row's same-bank flags kept when the rows
+shift. The flags only keep X from asking for two reads in one bank, and
+the pick itself grants a lane's port-1 read only in a bank that its
+port-0 read does not ask for, so results are unchanged. From a start of
+zeros the workload's figures are unchanged too and the mutant would
+survive; from the random start of the mutant runs the two-source figure
+falls from 5,153 to 5,148, below its floor. Its catch therefore rests on
+the random start.
+
+The ring case's one-edge resets rest on the specification's rule that a
+reset which a single edge samples low has its full effect, which the
+specification now states for the ring as it did for the core. A probe
+outside the repository showed the three-edge resets alone catching the
+draw's mutant too; with a reset of one edge the kept read survives at more
+of the delays.
+
