@@ -820,6 +820,82 @@ def case_gather_scatter(case):
         case.check_registers([29, 30, 31])
         case.sync()
 
+    # rounds of gathers beside FMAs, with index banks chosen per lane. in
+    # each round below, a probe saw one lane's port 0 write a gather's source
+    # into the lane's third collector entry in the same cycle as port 1 wrote
+    # another element's operand a, an order that no other run makes, so that
+    # a port-1 write which also reaches the third entry shows in the
+    # results. the rounds were picked from streams of
+    # random rounds (stream seed, round number) so that together they cover
+    # every lane five times. each round depends only on its own draws, so it
+    # is drawn again here from its stream.
+    case.phase()
+    for register in STRESS_POOL:
+        case.load(register, unit_values(rng))
+    case.sync()
+    for stream, number in THIRD_ENTRY_ROUNDS:
+        draws = random.Random(stream)
+        for _ in range(number):
+            third_entry_round(draws)
+        emit_third_entry_round(case, third_entry_round(draws))
+
+
+# five picks for each lane, in the order nw0, nw1, ne0, ne1, se0, se1, sw0,
+# sw1; the round (169, 21) serves both ne1 and se0
+THIRD_ENTRY_ROUNDS = [(24, 11), (90, 14), (84, 16), (172, 17), (20, 36),
+                      (14, 1), (272, 1), (220, 5), (63, 5), (3, 26),
+                      (123, 6), (203, 7), (231, 18), (48, 24), (27, 25),
+                      (172, 8), (243, 14), (102, 18), (169, 21), (250, 33),
+                      (4, 1), (132, 7), (99, 22), (231, 39), (202, 56),
+                      (74, 6), (220, 11), (118, 28), (141, 30), (256, 46),
+                      (51, 8), (124, 13), (256, 17), (192, 19), (122, 20),
+                      (126, 4), (264, 11), (228, 18), (212, 21), (79, 22)]
+STRESS_POOL = [1, 5, 9, 17, 21, 25, 13, 3]
+
+
+def third_entry_round(draws):
+    offset = [draws.randrange(16) for _ in range(8)]
+    index = {register: [16 * draws.randrange(8) + offset[e % 8] for e in range(128)]
+             for register in (27, 28)}
+    masks = {5: draws.getrandbits(128) & draws.getrandbits(128),
+             3: draws.getrandbits(128),
+             4: draws.getrandbits(128)}
+    kinds = [("gather", n) for n in range(draws.randrange(1, 4))]
+    kinds += [("fmadd", n) for n in range(draws.randrange(1, 4))]
+    draws.shuffle(kinds)
+    uops = []
+    for kind, n in kinds:
+        if kind == "gather":
+            uops.append((kind, n, draws.choice([27, 28]), draws.choice([3, 4, 5])))
+        else:
+            sources = [draws.choice(STRESS_POOL) for _ in range(3)]
+            xi = None if draws.random() < 0.5 else draws.choice([3, 4, 5])
+            uops.append((kind, n, sources, xi))
+    return index, masks, uops
+
+
+def emit_third_entry_round(case, drawn):
+    index, masks, uops = drawn
+    case.phase()
+    for register in (27, 28):
+        case.load(register, index[register])
+    for xi in (5, 3, 4):
+        case.mask_load(xi, masks[xi])
+    case.sync()
+    case.phase(no_gaps=True)
+    for kind, n, sources, xi in uops:
+        if kind == "gather":
+            case.gather((29, 30, 31)[n], 1, sources, xi=xi, listed=1)
+        elif xi is None:
+            case.fp(vm.FP_FMADD, (23, 24, 26)[n], *sources)
+        else:
+            case.fp(vm.FP_FMADD, (23, 24, 26)[n], *sources, xi=xi, listed=1)
+    case.sync()
+    case.phase()
+    case.check_registers(sorted((29, 30, 31)[n] if kind == "gather" else (23, 24, 26)[n]
+                                for kind, n, _, _ in uops))
+    case.sync()
+
 
 def unit_values(rng):
     return [(rng.getrandbits(1) << 31) | 0x3F800000 | rng.getrandbits(23) for _ in range(128)]
