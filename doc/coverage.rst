@@ -15,12 +15,12 @@ of branches at each level. No place in the RTL switches coverage off.
    * - ``lampang_vec``
      - 100% (1,454 of 1,454)
      - 100% (532 of 532)
-     - whole sign-off of the top, tree of commit b8b0adf, layout of
+     - whole sign-off of the top, tree of commit 5c230fb, layout of
        c564a85
    * - ``vec_part``
      - 100% (383 of 383)
      - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit b8b0adf, layout of
+     - whole sign-off of the partition, tree of commit 5c230fb, layout of
        9c45227
 
 The check leaves out one point in constant functions or in code that
@@ -42,7 +42,8 @@ case of ``gather_scatter``, and the cases written against the sixth to
 ninth draws (scalars from every micro-op queue entry in ``int``, a CTRL
 handshake after a status read in ``ring``, a held list in ``mask``, and a
 load behind an FMA that reads its register in ``hazards``), and the
-status read dropped by a second ring reset in ``ring_reset`` (section
+status read dropped by a second ring reset in ``ring_reset`` and the
+rounds of gathers beside FMAs that end ``gather_scatter`` (section
 "Throughput floor and a dropped status read").
 
 Mutants
@@ -392,9 +393,11 @@ All four draws at both levels on the tree of ``4dd80de``:
      - 96.7% and 80%
      - 93.3% and 95%
 
-The partition's sixth draw fails its control bar: five of its seven
-control survivors lie in the ring node, whose partition CTRL register only
-keeps the lane clocks on, and the other two in a lane's collector. The
+The partition's sixth draw failed its control bar on these trees: five
+of its seven control survivors lie in the ring node, whose partition CTRL
+register only keeps the lane clocks on, and the other two in a lane's
+collector. One of the two is caught since ``5c230fb`` (section "Throughput
+floor and a dropped status read"), and the draw then meets its bar. The
 survivors of these draws not caught above are of the kinds below. None of
 them could be shown at the ports:
 
@@ -434,14 +437,17 @@ them could be shown at the ports:
      - Every completing grant writes port 0, which carries the operation
        too, in the cycle that completes the element, so the entry's
        operation is written again before it issues.
-   * - port 1's operand a written into collector entry 2 of lane 1 in
-       every cycle that port 1 writes an operand a (partition draw 6, and
-       the same in ``u_part_se`` in top draw 8)
-     - A probe outside the repository, with a copy of the mutant in each
-       lane of every partition, found no run failing, and counted no cycle
-       of the twelve runs in which port 1 wrote an operand a into another
-       entry while entry 2 held an operand a not yet issued. Whether the
-       arbiter can reach that order was not established.
+   * - collector entry 2 of lane 1 in ``u_part_se`` loaded with port 0's
+       data into its operand b in every cycle that port 0 writes an
+       operand b (top draw 8)
+     - It shows only if entry 2 holds an operand b not yet issued while
+       port 0 writes an operand b into another entry. A probe outside the
+       repository counted no such cycle in the twelve runs, in 19,320
+       random rounds of gathers beside FMAs with index banks chosen per
+       lane, nor in 1,200 rounds of the third-entry case of
+       ``gather_scatter`` with the FMA's sources in other orders. Whether the arbiter can reach that order was not
+       established: not settled. An earlier version of this record took
+       it for the partition's survivor below.
    * - the order in which finished slots send their completions
        (top draw 6)
      - Completions may come out of order, and which slot a micro-op takes
@@ -517,6 +523,28 @@ zeros the workload's figures are unchanged too and the mutant would
 survive; from the random start of the mutant runs the two-source figure
 falls from 5,153 to 5,148, below its floor. Its catch therefore rests on
 the random start.
+
+A partition survivor from the sixth to ninth draws was also settled,
+after the runs of this section (``5c230fb``): in the sixth partition
+draw, collector
+entry 2 of lane 1 loaded with port 1's data into its operand c in every
+cycle that port 1 writes an operand a. In the twelve runs a probe outside
+the repository saw port 1 write an operand a into another entry neither
+while entry 2 held an operand a nor in the cycle that port 0 wrote one
+there. The probe then ran streams of random rounds of gathers beside FMAs,
+with index banks chosen per lane (70 rounds a stream, 276 streams), and
+saw port 0 write a gather's source into a lane's third entry in the same
+cycle as port 1 wrote another element's operand a 122 times, in every
+lane. Forty of those rounds, five for each lane, now end
+``gather_scatter``; each is drawn again from its stream, since a round
+depends only on its own draws, and in the run the probe counted as many
+such cycles in each lane as rounds were picked for it. With the draw's own
+mutant bench the run fails 25 check phases, from a start of zeros and from
+a random start alike, and passes without the mutant. The rounds add 5,200 case records to the run, which now has 15,888 of its
+16,384. The partition's sixth draw, run again on ``5c230fb``, gives 93.3%
+and 70%, and so meets its control bar of 70%, with no margin; its other
+six control survivors are those explained in the section "Sixth to ninth
+draws".
 
 The ring case's one-edge resets rest on the specification's rule that a
 reset which a single edge samples low has its full effect, which the
