@@ -78,6 +78,8 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ring_clk and core_clk are asynchronous: acknowledge and snapshot must settle within one core period
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the ring reset is synchronized into the core domain too: one core period inside, after its input delay
+set_max_delay -ignore_clock_latency [expr {0.5 * $ring_period + $core_period}] -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 # asynchronous clocks have no hold relation; the synchronizers take the crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # asynchronous clocks have no hold relation; the synchronizers take the crossing

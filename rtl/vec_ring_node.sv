@@ -29,6 +29,7 @@ module vec_ring_node #(
   logic [CTRL_BITS-1:0] held_ctrl;
   logic                 held_status;
   logic [31:0]          snapshot;
+  logic                 ring_rst_core;
 
   // ring domain state
   logic                 data_phase;
@@ -41,6 +42,7 @@ module vec_ring_node #(
   logic                 emit_data;
   logic                 status_ready;
   logic                 update_pending;
+  logic [1:0]           ring_settle;
   logic                 status_pending;
   logic [CTRL_BITS-1:0] ctrl_register;
   logic [31:0]          status_copy;
@@ -156,22 +158,27 @@ module vec_ring_node #(
   end
 
   // ring side of the handshake
+  // a handshake starts only from the third ring edge after a ring reset, once
+  // the acknowledge and loaded synchronizers hold levels sampled after it.
   logic start;
   logic finish;
   logic ctrl_written;
 
   assign ctrl_written = data_in && frame_serve && frame_write && frame_register == REG_CTRL;
-  assign start = !request && !acknowledge_ring && (update_pending || status_pending || !loaded_ring);
+  assign start = ring_settle[1] && !request && !acknowledge_ring
+               && (update_pending || status_pending || !loaded_ring);
   assign finish = request && acknowledge_ring;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      ring_settle <= 2'b00;
       request <= 1'b0;
       update_pending <= 1'b1;
       status_pending <= 1'b0;
       status_ready <= 1'b0;
       status_copy <= 32'd0;
     end else begin
+      ring_settle <= {ring_settle[0], 1'b1};
       if (start) begin
         request <= 1'b1;
         update_pending <= 1'b0;
@@ -195,10 +202,11 @@ module vec_ring_node #(
     end
   end
 
-  // the held values keep no reset, so a ring reset cannot change them while
-  // the core side may still be loading from them.
+  // the held values keep no reset and load only outside a ring reset, so a
+  // ring reset cannot change them while the core side may still be loading
+  // from them.
   always_ff @(posedge ring_clk) begin
-    if (start) begin
+    if (ring_rst_n && start) begin
       held_ctrl <= ctrl_register;
       held_status <= status_pending;
     end
@@ -228,15 +236,40 @@ module vec_ring_node #(
     .q(loaded_ring)
   );
 
-  // core side of the handshake
-  // the acknowledge holds through a core reset, so that a request served just
-  // before the reset is not served again while the ring side copies the snapshot.
-  logic serve;
+  vec_sync u_ring_reset_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(ring_rst_n),
+    .q(ring_rst_core)
+  );
 
-  assign serve = core_rst_n && request_core && !acknowledge;
+  // core side of the handshake
+  // the core side serves only from the third core edge after both resets
+  // have ended in its own domain. By then the request synchronizer shows the
+  // request as the ring reset left it, so a request or held value from before
+  // a ring reset, or from power-up, is never loaded. A ring reset clears the
+  // acknowledge, as it clears the request. A core reset holds it, so that a
+  // request served just before the reset is not served again while the ring
+  // side copies the snapshot.
+  logic [2:0] core_settle;
+  logic       core_run;
+  logic       serve;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n || !ring_rst_core) begin
+      core_settle <= 3'b000;
+    end else begin
+      core_settle <= {core_settle[1:0], 1'b1};
+    end
+  end
+
+  assign core_run = core_rst_n && core_settle[2];
+  assign serve = core_run && request_core && !acknowledge;
+
+  always_ff @(posedge core_clk) begin
+    if (!ring_rst_core) begin
+      acknowledge <= 1'b0;
+    end else if (core_run) begin
       acknowledge <= request_core;
     end
   end

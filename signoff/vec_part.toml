@@ -74,13 +74,19 @@ model = ["models/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.loaded"]
-reason = "four-phase handshake: request into the core, acknowledge and loaded back to the ring, each through a two-flop synchronizer"
+reason = "four-phase handshake: request into the core, acknowledge and loaded back to the ring, each through a two-flop synchronizer; the ring side starts one only from the third ring edge after its reset, and the core side serves only from the third core edge after both resets, so no level left from before a reset or from power-up is served"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.meta"]
+reason = "the ring reset into the core domain through a two-flop synchronizer: while it is low the core side of the handshake serves nothing and clears its acknowledge, as the ring side clears its request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.held_ctrl"]
 to = ["u_ring_node.ctrl"]
-reason = "held in the ring domain from the request until the acknowledge falls; the core copy loads on the synchronized request"
+reason = "held in the ring domain from the request until the acknowledge falls, and never loaded during a ring reset; the core copy loads on the synchronized request once both resets have ended"
 
 [[crossing]]
 scheme = "qualified"
