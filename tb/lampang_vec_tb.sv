@@ -8,6 +8,8 @@ module lampang_vec_tb;
   localparam int ERRORS_SHOWN = 40;
   localparam int RUN_CYCLES_MAX = 400000;
   localparam int RING_FRAME_TIMEOUT = 600;
+  localparam int PAIR_SETTLE = 40;
+  localparam int POWER_UP_IDLE = 40;
   localparam int GATHER_LATENCY_LIMIT = 21;
   // regression floors of the workload's figures: those of the built dispatch
   // at collector depth 3. they lie below the specification's 6,000 and
@@ -25,6 +27,7 @@ module lampang_vec_tb;
   localparam logic [7:0] KIND_PHASE = 8'h10;
   localparam logic [7:0] KIND_SYNC = 8'h11;
   localparam logic [7:0] KIND_CORE_RESET = 8'h12;
+  localparam logic [7:0] KIND_RESET_PAIR = 8'h13;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam int PHASE_NO_GAPS = 1;
@@ -56,6 +59,9 @@ module lampang_vec_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  bit ring_running = 1'b1;
+  bit ring_level = 1'b0;
+  real ring_last_rise = 0.0;
 
   // dut ports
   logic sq_uop_valid = 1'b0;
@@ -118,6 +124,7 @@ module lampang_vec_tb;
   int checked_beats = 0;
   int checked_frames = 0;
   int checked_first_cycle = 0;
+  int checked_idle = 0;
   int cycle = 0;
   int ring_cycle = 0;
   bit finished = 1'b0;
@@ -187,6 +194,9 @@ module lampang_vec_tb;
       finished = 1'b1;
       $display("%s: %0d completions, %0d store beats, %0d ring frames and %0d first-cycle transfers checked",
                test_name, checked_completions, checked_beats, checked_frames, checked_first_cycle);
+      if (checked_idle != 0) begin
+        $display("%s: sq_uop_ready checked on %0d idle cycles after core resets", test_name, checked_idle);
+      end
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -231,11 +241,15 @@ module lampang_vec_tb;
         #(core_period / 2.0);
         core_clk = ~core_clk;
       end
+      // a stopped ring_clk is gated low and not restarted with a new phase,
+      // so its edges stay on the grid that never meets a core_clk edge
       begin
         #(ring_phase);
         forever begin
           #(ring_period / 2.0);
-          ring_clk = ~ring_clk;
+          ring_level = ~ring_level;
+          if (ring_level) ring_last_rise = $realtime;
+          ring_clk = ring_level && ring_running;
         end
       end
     join_none
@@ -259,6 +273,49 @@ module lampang_vec_tb;
       if (ls_st_valid) fail("ls_st_valid high during core reset");
     end
   end
+
+  // core cycle of the first ring edge of each ring reset
+  int ring_reset_cycle = 0;
+  bit ring_reset_seen = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n && !ring_reset_seen) ring_reset_cycle <= cycle;
+    ring_reset_seen <= !ring_rst_n;
+  end
+
+  // idle micro-op port after a core reset
+  bit ready_watch = 1'b0;
+  int ready_watch_start = 0;
+  int ready_low = 0;
+  string reset_order = "";
+
+  always @(posedge core_clk) begin
+    if (ready_watch) begin
+      checked_idle++;
+      if (!sq_uop_ready) begin
+        if (ready_low == 0) begin
+          fail($sformatf("%s: sq_uop_ready low on idle cycle %0d after the core reset, ring reset %0s",
+                         reset_order, cycle - ready_watch_start + 1, ring_rst_n ? "ended" : "asserted"));
+        end
+        ready_low++;
+      end
+    end
+  end
+
+  task automatic watch_ready(input string order);
+    reset_order = order;
+    ready_watch = 1'b1;
+    ready_watch_start = cycle;
+    ready_low = 0;
+  endtask
+
+  task automatic end_ready_watch();
+    if (ready_low > 1) begin
+      fail($sformatf("%s: sq_uop_ready low on %0d of %0d idle cycles after the core reset",
+                     reset_order, ready_low, cycle - ready_watch_start));
+    end
+    ready_watch = 1'b0;
+  endtask
 
   // micro-op port
   bit uop_first_check = 1'b0;
@@ -655,7 +712,8 @@ module lampang_vec_tb;
     ring_items.delete();
     ring_position = 0;
     index++;
-    while (kind_of(index) != KIND_SYNC && kind_of(index) != KIND_CORE_RESET) begin
+    while (kind_of(index) != KIND_SYNC && kind_of(index) != KIND_CORE_RESET
+           && kind_of(index) != KIND_RESET_PAIR) begin
       entry = cases[index];
       case (entry[551:544])
         KIND_UOP: begin
@@ -771,6 +829,99 @@ module lampang_vec_tb;
     load_beats_owed = 0;
   endtask
 
+  // negedges from now to the release of the core reset, when the next ring
+  // edge samples the ring reset and the core reset ends offset cycles after
+  // the cycle of that edge
+  function automatic int pair_release(input int offset);
+    real lead;
+    lead = (ring_last_rise + ring_period - $realtime) / core_period;
+    return int'($floor(lead + 0.5)) + 1 + offset;
+  endfunction
+
+  task automatic reset_pair(input logic [551:0] entry);
+    int offset;
+    int core_edges;
+    int ring_edges;
+    int ring_stop;
+    int watch;
+    int core_end;
+    int ring_start;
+    int step;
+    bit core_ended;
+    bit ring_ended;
+    string order;
+    offset = int'(entry[519:512]);
+    core_edges = int'(entry[527:520]);
+    ring_edges = int'(entry[543:528]);
+    ring_stop = int'(entry[15:0]);
+    watch = int'(entry[31:16]);
+    if (ring_stop != 0) begin
+      order = $sformatf("ring_clk stopped, ring reset %0d cycles before the core reset ends, %0d ring cycles",
+                        offset, ring_edges);
+    end else begin
+      order = $sformatf("ring reset %0d cycles before the last core reset edge, core reset of %0s, %0d ring cycles",
+                        offset, core_edges == 0 ? "many edges" : core_edges == 1 ? "one edge" : $sformatf("%0d edges", core_edges),
+                        ring_edges);
+    end
+    if (phase_uops != 0) begin
+      fail("a phase ended by a reset pair carries micro-ops");
+      finish_run();
+    end
+
+    // a long core reset makes the ring side raise a reload request, which
+    // carries the ring register and waits for the core
+    wait_ring();
+    streams_on = 1'b0;
+    repeat (PAIR_SETTLE) @(negedge core_clk);
+    if (entry[32] && sq_uop_ready) fail($sformatf("%s: sq_uop_ready high before the resets with hold set", order));
+    if (core_edges == 0) begin
+      core_rst_n = 1'b0;
+      repeat (PAIR_SETTLE) @(negedge core_clk);
+    end
+
+    // place both resets
+    if (ring_stop != 0) begin
+      ring_running = 1'b0;
+      repeat (4) @(negedge core_clk);
+      core_end = offset;
+    end else begin
+      core_end = pair_release(offset);
+      while (core_end < core_edges) begin
+        @(negedge core_clk);
+        core_end = pair_release(offset);
+      end
+    end
+    ring_rst_n = 1'b0;
+    ring_start = ring_cycle;
+    step = 0;
+    core_ended = 1'b0;
+    ring_ended = 1'b0;
+    while (1) begin
+      if (core_edges != 0 && step == core_end - core_edges) core_rst_n = 1'b0;
+      if (step == core_end) begin
+        core_rst_n = 1'b1;
+        core_ended = 1'b1;
+        watch_ready(order);
+        if (ring_stop == 0 && cycle - ring_reset_cycle - 1 != offset) begin
+          fail($sformatf("%s: the ring reset was sampled %0d cycles before the last core reset edge",
+                         order, cycle - ring_reset_cycle - 1));
+        end
+      end
+      if (ring_stop != 0 && step == core_end + ring_stop) ring_running = 1'b1;
+      if (!ring_ended && ring_cycle - ring_start >= ring_edges) begin
+        ring_rst_n = 1'b1;
+        ring_ended = 1'b1;
+      end
+      if (core_ended && ring_ended) break;
+      @(negedge core_clk);
+      step++;
+    end
+
+    repeat (watch) @(negedge core_clk);
+    end_ready_watch();
+    ring_go = 1'b0;
+  endtask
+
   // the sequencer changes shared state and the resets only at the falling
   // edge of core_clk, so that the port drivers and the design both take the
   // change at the next rising edge whatever order the simulator runs them in
@@ -802,6 +953,11 @@ module lampang_vec_tb;
         streams_on = 1'b0;
         ring_go = 1'b0;
         report_figure();
+        continue;
+      end
+
+      if (kind_of(end_index) == KIND_RESET_PAIR) begin
+        reset_pair(cases[end_index]);
         continue;
       end
 
@@ -872,7 +1028,9 @@ module lampang_vec_tb;
     // both resets at power-up, the ring reset released by the ring agent
     repeat (12) @(negedge core_clk);
     core_rst_n = 1'b1;
-    repeat (40) @(negedge core_clk);
+    watch_ready("power-up");
+    repeat (POWER_UP_IDLE) @(negedge core_clk);
+    end_ready_watch();
 
     run_case();
     repeat (20) @(posedge core_clk);

@@ -24,6 +24,17 @@ kind (551:544), param (543:512), b (511:256), a (255:0).
   kind 11 end of phase, drained
   kind 12 end of phase by a core reset: param[15:0] cycles from phase start,
                         param[31:16] cycles held
+  kind 13 end of phase by a core reset and a ring reset: param[7:0] core
+                        cycles from the one in which a ring edge first samples
+                        the ring reset to the last core edge of the core reset,
+                        or with ring_clk stopped, from driving the ring reset
+                        low to releasing the core reset, param[15:8] core
+                        reset edges (0 for a long one after the phase's ring
+                        frames), param[31:16] ring reset cycles, a[15:0] core
+                        cycles that ring_clk stays stopped after the core
+                        reset (0 for a running clock), a[31:16] idle cycles
+                        checked after the ring reset, a[32] hold set before
+                        the resets
   kind ff end of file
 """
 
@@ -46,6 +57,7 @@ KIND_RING_RESET = 0x06
 KIND_PHASE = 0x10
 KIND_SYNC = 0x11
 KIND_CORE_RESET = 0x12
+KIND_RESET_PAIR = 0x13
 KIND_END = 0xFF
 
 PHASE_NO_GAPS = 0x01
@@ -165,6 +177,19 @@ class Case:
             lost |= uop.writes()
         self.model.core_reset(lost)
         self.after_core_reset = True
+
+    def reset_pair(self, offset, core_edges=0, ring_edges=80, ring_stop=0,
+                   watch=150):
+        """End the phase with a core reset and a ring reset in a set order."""
+        assert self.phase_open and not self.phase_uops
+        assert ring_stop == 0 or core_edges == 0
+        hold_set = self.model.ring_ctrl[0] & 1
+        param = offset | (core_edges << 8) | (ring_edges << 16)
+        a = ring_stop | (watch << 16) | (hold_set << 32)
+        self.lines.append(record(KIND_RESET_PAIR, param, a))
+        self.phase_open = False
+        self.model.core_reset()
+        self.model.ring_reset()
 
     # micro-ops
     def uop(self, cls, func=0, vd=0, vs1=0, vs2=0, vs3=0, xi=0, listed=0,
@@ -1447,6 +1472,72 @@ def case_ring_reset(case):
                 for register in (2, 3, 4, 2):
                     case.ring(node, 0, register)
                 case.sync()
+
+    # both resets in set orders, as at power-up
+    reset_orders(case)
+
+
+# both resets together
+
+def traffic_after_resets(case):
+    rng = case.rng
+    destinations = rng.sample(range(8, 32), 5)
+    case.phase()
+    for destination in destinations[:4]:
+        case.integer(rng.choice([vm.INT_ADD, vm.INT_XOR, vm.INT_SUB]), destination,
+                     *rng.sample(range(8), 2))
+    case.ring(0, 0, 0)
+    case.sync()
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.sync()
+    case.phase(idle=100, blocked=150)
+    case.integer(vm.INT_OR, destinations[4], *rng.sample(range(8), 2))
+    case.ring(0, 1, 0, 0x00, delay=150)
+    case.sync()
+    case.phase()
+    case.check_registers(destinations)
+    case.sync()
+
+
+def resets_after_hold(case, offset, **fields):
+    """Load hold into the core copy, then end the phase with both resets."""
+    case.phase()
+    case.ring(0, 1, 0, 0x01)
+    case.reset_pair(offset, **fields)
+    traffic_after_resets(case)
+
+
+def reset_orders(case):
+    case.phase()
+    case.load_random(range(0, 8), int_value)
+    case.sync()
+
+    # the reload request raised by a long core reset carries hold, and the
+    # core reset ends 0 to 2 cycles after the ring reset is sampled
+    for offset in range(3):
+        resets_after_hold(case, offset)
+
+    # the same with ring_clk stopped, so that the core reset ends before any
+    # ring edge samples the ring reset
+    for lead, stop in ((0, 20), (1, 60), (4, 8)):
+        resets_after_hold(case, lead, ring_stop=stop)
+
+    # core resets of one and of three edges after the ring reset is sampled
+    for core_edges in (1, 3):
+        for offset in range(3):
+            resets_after_hold(case, offset, core_edges=core_edges)
+
+    # a ring reset of one edge, and ring resets that end first, so that the
+    # reload after them meets the end of the core reset
+    for offset in range(3):
+        resets_after_hold(case, offset, ring_edges=1)
+    for offset in (12, 20, 40):
+        resets_after_hold(case, offset, ring_edges=3)
+
+    # one edge of each reset
+    for offset in (0, 2):
+        resets_after_hold(case, offset, core_edges=1, ring_edges=1)
 
 
 # review cases and the scoreboard
