@@ -13,7 +13,7 @@ TOP_RTL := $(call design_files,lampang_vec)
 PART_PLACED_DEF ?= $(BUILD)/vec_part/3_place.def
 PART_PLACED_NETLIST ?= $(BUILD)/vec_part/3_place.v
 
-.PHONY: all synth-part synth-top eq-part lint unit bench early ci ci-part ci-top ci-layout ci-unit signoff model handoff FORCE
+.PHONY: all synth-part synth-top eq-part lint unit xcheck bench early ci ci-part ci-top ci-layout ci-unit signoff model handoff FORCE
 .DELETE_ON_ERROR:
 
 all: synth-part synth-top
@@ -62,6 +62,10 @@ lint:
 unit:
 	sh tools/unit.sh
 
+# four-state runs of both netlists through the reset orders
+xcheck: synth-part synth-top
+	BUILD=$(BUILD) sh tools/xcheck.sh
+
 # sign-off
 bench:
 	signoff run signoff/vec_part.toml --only design,bench --out $(BUILD)/signoff_bench/vec_part
@@ -109,7 +113,7 @@ signoff:
 	$(MAKE) layout-top || exit 1; \
 	signoff run signoff/lampang_vec.toml || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do python3 $$script || status=1; done; \
-	sh tools/xcheck.sh || status=1; \
+	$(MAKE) xcheck || status=1; \
 	$(MAKE) floorplan-check-routed || status=1; \
 	exit $$status
 
