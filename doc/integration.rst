@@ -57,7 +57,10 @@ Clocks and resets
 ``ring_clk`` (250 MHz, asynchronous) at the west edge. Both resets are
 active low and synchronous to their own clocks, so the chip must assert and
 release each one with a synchronizer in its own domain. Either reset can be
-asserted alone.
+asserted alone. At power-up, ``ring_rst_n`` must be asserted no later than
+``core_rst_n`` is released and held low for at least one ``ring_clk`` cycle,
+because the ring registers and the handshake's request take their reset
+values only at a ring edge. The two resets may end in either order.
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is high. The 25 scan
 chains enter and leave on the west edge. Chains 0 to 19 pass through the

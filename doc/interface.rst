@@ -11,7 +11,9 @@ Top ports
 Every port is synchronous to ``core_clk`` unless it is listed with the ring
 or as a clock or reset. A transfer on a valid/ready port takes place at a
 rising edge where both are high. A valid, once raised, stays high with its
-data steady until the transfer, and a ready may fall without a transfer.
+data steady until the transfer, and a ready may fall without a transfer. A
+core reset ends every offer: a valid may fall during it, and one high after it
+is a new offer.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,7 @@ data steady until the transfer, and a ready may fall without a transfer.
      - in
      - 1
      - west
-     - ring clock, 250 MHz, asynchronous to ``core_clk``
+     - ring clock, 250 MHz or slower, in any phase to ``core_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -316,5 +318,9 @@ Where requests meet
      - the frame is held until the core leaves reset; it returns the snapshot
        taken after the reset, or one taken before the reset began when the
        core had already acknowledged the request
+   * - Ring reset during a handshake
+     - the request is dropped and never served; the core copies keep their
+       values until the handshake after the ring reset, which loads the reset
+       values
    * - Micro-op, mask or load beat offered during a core reset
      - not accepted (ready is low)

@@ -132,7 +132,7 @@ sampled on the same edge.
      - 1 to take operand b from ``sq_scalar`` in place of ``vs2``
    * - 46:33
      - ``tag``
-     - returned with the completion
+     - returned with the completion; the cluster places no rule on tags
    * - 63:47
      - reserved
      - must be 0
@@ -279,7 +279,8 @@ A completion is sent on ``sq_cpl_data`` with the micro-op's tag in bits 13:0
 and the status in bits 15:14. Completions may come out of order. A micro-op
 that processes no element (a listed operation whose index register has a
 count of 0) completes at issue. A micro-op with status 1 or 2 also completes
-at issue, after the scoreboard has released the registers it names.
+at issue, after the scoreboard has released the registers it names. Which
+older micro-ops a status-1 micro-op waits for is free.
 Completions have no ready, so a finished micro-op keeps its slot until its
 completion is sent. Finished slots are sent one a cycle in rotating order, so
 the slots serve as a completion FIFO of ``SLOTS`` entries.
@@ -320,7 +321,8 @@ Bit ``e`` of the mask lists element ``e``. The compressor examines 32 mask
 bits a cycle and writes at most one index word a cycle, so a full mask takes
 17 cycles, an empty mask 1, and a random mask with half its bits set about
 9.5. The compressor writes the count with the last word, and the mask load
-then completes.
+then completes. Mask loads issue at most every second cycle, because the port
+takes the next mask in the cycle after the holder empties.
 
 Element pipeline
 ----------------
@@ -494,7 +496,7 @@ asynchronous to ``core_clk``. The ring enters on ``ring_in_*``, passes the
 ring master at the top (node 0) and the nodes of ``u_part_nw`` (1),
 ``u_part_ne`` (2), ``u_part_se`` (3) and ``u_part_sw`` (4), and leaves on
 ``ring_out_*``. A frame is two bytes with ``valid`` high, a header and a data
-byte.
+byte, with any number of idle cycles between them.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +534,9 @@ and sends the next after the previous one has left on ``ring_out``.
      - ``CTRL``
      - read, write
      - 0
-     - bit 0 ``hold``: while set, ``sq_uop_ready`` is low; bits 7:1 read 0
+     - bit 0 ``hold``: while its core copy is set, ``sq_uop_ready`` is low;
+       a core reset clears the copy until the reload, so micro-ops can be
+       accepted in between; bits 7:1 read 0
    * - 0 (top)
      - 1 to 4
      - ``STAT0`` to ``STAT3``
@@ -555,7 +559,8 @@ and sends the next after the previous one has left on ``ring_out``.
 
 Registers 5 to 7 read 0 and ignore writes. A write to a status register is
 ignored. The 32-bit counts wrap, and a core reset clears them. The top's
-count includes every completion, whatever its status. A partition's count
+count includes every completion, whatever its status. A completion is counted
+in the cycle it is sent on ``sq_cpl_valid``. A partition's count
 includes every element that its lanes issue, gathers and scatters too.
 
 The ring registers are the master copy of the configuration. After a write,
@@ -563,10 +568,16 @@ the node carries the value into the core domain with a four-phase handshake:
 the ring side raises a request, the core side loads its copies and raises an
 acknowledge, and both fall in turn. The value stays held in the ring domain
 from the request until the acknowledge falls. A write that arrives during a
-handshake is carried by the next one. A read of ``STAT0`` raises the same
-request, the core side loads a snapshot of the count, and the node returns
-byte 0 once the acknowledge arrives. Reads of ``STAT1`` to ``STAT3`` return
-the other bytes of that snapshot without a handshake.
+handshake is carried by the next one. The core copy takes a written value
+within one ring cycle and four core cycles of the ring edge that takes the
+data byte when no handshake is running, and within eight ring cycles and
+twelve core cycles when the write meets one. A read of ``STAT0`` raises the
+same request, the core side loads a snapshot of the count, and the node
+returns byte 0 once the acknowledge arrives. A ``STAT0`` read that arrives
+during a handshake waits for one of its own, so its snapshot is taken after
+the read arrives. Reads of ``STAT1`` to ``STAT3`` return the other bytes of
+the last ``STAT0`` snapshot, which a core reset keeps and a ring reset
+clears, without a handshake.
 
 Resets
 ------
@@ -589,8 +600,15 @@ side starts one more handshake, so the core copies reload once from the ring
 registers.
 
 A ring reset returns the ring registers to their reset values and drops a
-frame on the ring. ``ring_out_valid`` is low during it. After the reset ends,
-the core copies follow the reset values through one handshake.
+frame on the ring. ``ring_out_valid`` is low from the second ring edge of the
+reset to its end. The core side loads nothing during a ring reset, so the
+core copies keep their values, or their reset values after a core reset, and
+a request raised before the ring reset is never served. After the reset
+ends, the core copies follow the reset values through one handshake.
+
+At power-up, ``ring_rst_n`` must be asserted no later than ``core_rst_n`` is
+released and held low for at least one ``ring_clk`` cycle. The order in which
+the two resets end is free.
 
 The micro-op and mask ports accept a transfer at the first edge that samples
 their reset high again, and the ring accepts a frame in the first ring cycle
