@@ -530,6 +530,7 @@ module lampang_vec_tb;
   logic [551:0] ring_item = '0;
   bit ring_expect = 1'b0;
   bit ring_got_header = 1'b0;
+  bit ring_returned = 1'b0;
 
   function automatic bit ring_done();
     return ring_state == RING_IDLE && ring_position >= ring_items.size();
@@ -582,8 +583,18 @@ module lampang_vec_tb;
     ring_expect = 1'b0;
     ring_got_header = 1'b0;
     ring_position++;
-    ring_state = RING_IDLE;
     checked_frames++;
+
+    // a frame that is back before its data byte was sent still gets that
+    // byte, so that the nodes stay in step. A byte it pushes out later then
+    // fails as one with no frame.
+    if (ring_state == RING_DATA) begin
+      fail($sformatf("ring frame %02h %02h: data out before the data byte was sent",
+                     ring_item[519:512], ring_item[527:520]));
+      ring_returned = 1'b1;
+    end else begin
+      ring_state = RING_IDLE;
+    end
   endtask
 
   always @(posedge ring_clk) begin
@@ -628,7 +639,10 @@ module lampang_vec_tb;
           ring_in_valid <= 1'b1;
           ring_in_data <= ring_item[527:520];
           ring_timer = 0;
-          if ((flags & RING_DROPPED) != 0) begin
+          if (ring_returned) begin
+            ring_returned = 1'b0;
+            ring_state = RING_IDLE;
+          end else if ((flags & RING_DROPPED) != 0) begin
             ring_position++;
             ring_state = RING_IDLE;
             if (ring_position < ring_items.size()) begin

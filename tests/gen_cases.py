@@ -1182,6 +1182,22 @@ def case_ring(case):
     case.ring(0, 1, 0, 0x00, gap=20)
     case.sync()
 
+    # data bytes later than the handshake
+    # a STAT0 handshake takes about five ring cycles, so with these gaps the
+    # snapshot is ready while its data byte is still on the way
+    case.phase()
+    for gap in (12, 20, 40):
+        for node in range(vm.NODES):
+            case.ring(node, 0, 1, gap=gap)
+    case.ring(0, 1, 0, 0x00, gap=40)
+    case.ring(0, 0, 1, gap=40)
+    case.ring(0, 0, 0, 0x96, gap=40)
+    case.ring(0, 0, 2, gap=40)
+    case.ring(0, 1, 1, 0x55, gap=40)
+    case.ring(0, 0, 5, 0x3C, gap=40)
+    case.ring(5, 0, 1, 0x5A, gap=40)
+    case.sync()
+
     # node 0 snapshots spaced 100 core cycles apart. the ring clock drifts
     # against core_clk, so the snapshots fall on odd and even core cycles.
     case.phase()
