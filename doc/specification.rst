@@ -516,8 +516,9 @@ A node that receives a header with ``done`` clear and ``hop`` zero serves the
 frame. Otherwise it forwards the frame, with ``hop`` decreased by one when it
 is not zero. A write sets the ring register and forwards the frame with
 ``done`` set. A read replaces the data byte with the register's value and
-forwards the frame with ``done`` set. A frame that no node serves leaves the
-ring with ``done`` clear. The sender keeps one frame on the ring at a time,
+forwards the frame with ``done`` set. A node sends a frame's data byte, or
+the value that replaces it, only after that byte has arrived. A frame that
+no node serves leaves the ring with ``done`` clear. The sender keeps one frame on the ring at a time,
 and sends the next after the previous one has left on ``ring_out``.
 
 .. list-table::
