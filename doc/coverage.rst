@@ -13,15 +13,14 @@ of branches at each level. No place in the RTL switches coverage off.
      - Branches
      - Run
    * - ``lampang_vec``
-     - 100% (1,454 of 1,454)
-     - 100% (532 of 532)
-     - whole sign-off of the top, tree of commit 5c230fb, layout of
-       c564a85
+     - 100% (1,463 of 1,463)
+     - 100% (535 of 535)
+     - whole sign-off of the top, tree of commit 8ca693d, and its design,
+       bench, coverage and mutant checks again on 4a8db5e
    * - ``vec_part``
-     - 100% (383 of 383)
-     - 100% (169 of 169)
-     - whole sign-off of the partition, tree of commit 5c230fb, layout of
-       9c45227
+     - 100% (392 of 392)
+     - 100% (172 of 172)
+     - whole sign-off of the partition, tree of commit 8ca693d
 
 The check leaves out one point in constant functions or in code that
 constants switch off, at each level. The reset branch of ``vec_sync`` is such
@@ -44,7 +43,8 @@ handshake after a status read in ``ring``, a held list in ``mask``, and a
 load behind an FMA that reads its register in ``hazards``), and the
 status read dropped by a second ring reset in ``ring_reset`` and the
 rounds of gathers beside FMAs that end ``gather_scatter`` (section
-"Throughput floor and a dropped status read").
+"Throughput floor and a dropped status read"), and the late data bytes of
+``ring`` (section "Reset orders and late data bytes").
 
 Mutants
 -------
@@ -552,4 +552,81 @@ specification now states for the ring as it did for the core. A probe
 outside the repository showed the three-edge resets alone catching the
 draw's mutant too; with a reset of one edge the kept read survives at more
 of the delays.
+
+Reset orders and late data bytes
+--------------------------------
+
+The ``ring_reset`` run ends with both resets in twenty set orders, written
+against a defect rather than a mutant: a request left from before a ring
+reset, or from power-up, served after a core reset. Each order writes
+``hold`` to 1 with the core running, so that the reload request that the
+core reset raises carries 1, and then checks ``sq_uop_ready`` on every idle
+cycle from the first edge after the core reset to 150 cycles after the ring
+reset, before normal traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Cases
+   * - long core reset, ring reset of 80 ring cycles first sampled 0 to 2
+       core cycles before its last edge
+     - 3
+   * - ``ring_clk`` stopped, the ring reset driven low 0, 1 or 4 cycles
+       before the core reset ends, the clock started 20, 60 or 8 cycles
+       later
+     - 3
+   * - core resets of one and of three edges
+     - 6
+   * - one-edge ring reset inside a long core reset
+     - 3
+   * - a ring reset of three ring cycles that ends first
+     - 3
+   * - one edge of each reset
+     - 2
+
+On the ring node before its mend five of the orders fail; the core resets
+of one and three edges cannot leave a stale request, since a running core
+serves one within about three cycles, so those orders check the order
+alone.
+
+The top's sign-off draw on ``8ca693d`` gave 96.7% and 75%. One control
+survivor, the ring master's ``held_data_seen`` set with the header of a held
+``STAT0`` read, releases the read before its data byte has arrived and then
+passes that byte on as a third. The ``ring`` run now sends ``STAT0`` reads
+whose data byte follows the header by 12, 20 and 40 ring cycles at every
+node, with writes and other reads of node 0 at 40, and the bench fails a
+frame whose data leaves the ring before its data byte was sent. The mutant
+fails the run with 41 errors from an all-ones and from a random start, and
+every run passes without it. The same draw on ``4a8db5e`` gives 96.7% and
+80% (design, bench, coverage and mutant checks alone). Its four control
+survivors are all in partition ring nodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports do not show it
+   * - ``serve`` stuck at 1 (``u_part_ne``), and ``serve`` inverted as the
+       snapshot's load (``u_part_ne``)
+     - the snapshot is loaded in other cycles than the serve, so a
+       ``STAT0`` read returns a count from a few cycles later, which is
+       still taken after the read arrived, as the specification asks; the
+       partition's ``CTRL`` only keeps lane clocks on
+   * - the loaded synchronizer's first stage stuck at 0 (``u_part_nw``)
+     - the ring side starts a handshake whenever it is idle, which reloads
+       the same values; a ``STAT0`` read still waits for a handshake of its
+       own
+   * - the ring reset not clearing the core side's settle count
+       (``u_part_sw``)
+     - the core side may serve a request left from before a ring reset,
+       which loads only the partition's ``CTRL``, and the acknowledge is
+       still cleared by the ring reset
+
+The partition's sign-off draw on ``8ca693d`` gives 90% and 80%. Its seven
+survivors fall into the classes of the section "Mutants" (the collector's
+issue select, the bank read registers, the leading zeros of the lowest sum
+block and the lane clock force) and the loaded synchronizer above. The further draws of the records
+"Mutant draws six to nine, four new cases and further DRC draws" and
+"Throughput floor and a dropped status read" were not run on these trees.
 

@@ -46,3 +46,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 2026-12-24,lampang_vec,6_final,1.6,0.0,7.1,0,0,54481,c564a85
 2026-12-24,vec_part,6_final,14.7,0.0,7.9,0,0,7232,7713583 (fresh clone and empty build folder; equal byte for byte)
 2026-12-24,lampang_vec,6_final,1.6,0.0,7.1,0,0,54481,7713583 (fresh clone and empty build folder; equal byte for byte)
+2026-12-25,vec_part,3_place,13.6,0.0,3.5,,,7212,8ca693d (ring handshake mended; empty build folder)
+2026-12-25,vec_part,6_final,16.9,0.0,9.1,0,0,7212,8ca693d
+2026-12-25,lampang_vec,3_place,33.8,0.0,0.3,,,54182,8ca693d (partitions at their port budgets)
+2026-12-25,lampang_vec,6_final,-3.8,-7.0,6.9,0,0,54182,8ca693d (ECO stage left the gather unit's used_q path; sign-off slack +4.2 ps)
