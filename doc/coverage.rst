@@ -626,7 +626,40 @@ survivors are all in partition ring nodes:
 The partition's sign-off draw on ``8ca693d`` gives 90% and 80%. Its seven
 survivors fall into the classes of the section "Mutants" (the collector's
 issue select, the bank read registers, the leading zeros of the lowest sum
-block and the lane clock force) and the loaded synchronizer above. The further draws of the records
-"Mutant draws six to nine, four new cases and further DRC draws" and
-"Throughput floor and a dropped status read" were not run on these trees.
+block and the lane clock force) and the loaded synchronizer above. Two further draws were run again on ``4a8db5e`` as mutant-only runs. The
+top's ``--seed 8`` gives 93.3% and 95%, as on ``b8b0adf``; its control
+survivor is the ``u_part_se`` collector entry left open in the section
+"Throughput floor and a dropped status read". The partition's ``--seed 6``
+gives 93.3% and 65%, below its control bar of 70% (70% on ``5c230fb``),
+because the mended node has more logic to mutate and none of it shows at
+the top's ports outside ``STAT0``. Six of its seven control survivors are in
+the ring node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the top's ports do not show it
+   * - the ring reset synchronizer's output stuck at 1
+     - the core side may serve a request left from before a ring reset,
+       which loads only the partition's ``CTRL``; the ring side still
+       waits for the acknowledge to fall before its next handshake
+   * - the serve's request term stuck at 1, and the snapshot loaded in
+       every cycle
+     - the snapshot is taken in other cycles, but still after the read
+       arrived and frozen by the acknowledge that the ring side waits for
+   * - ``ctrl_written`` stuck at 0 or inverted
+     - a write to the partition's ``CTRL`` reaches the ring register, which
+       reads back right, but its core copy only keeps lane clocks on
+   * - the held header loaded with every header
+     - the sender keeps one frame on the ring, so no other header passes a
+       node while it holds a read
+
+The seventh is the collector's issue select of the section "Mutants". Its
+two survivors of the whole draw are the loaded synchronizer's output
+inverted (a reload after a core reset then needs a write, again only of
+the lane clocks) and a collector entry's operation written at a constant
+address. No test at the top's ports can show the lane clock bits, so this
+draw is listed as a miss of its control bar. The other further draws were
+not run on these trees.
 

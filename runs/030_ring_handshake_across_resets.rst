@@ -161,8 +161,29 @@ states that a node sends a frame's data byte only after it has arrived
 of 1,463 lines and 535 of 535 branches. The four control survivors left
 are in partition ring nodes, whose ``CTRL`` only keeps the lane clocks on;
 the coverage record, section "Reset orders and late data bytes", gives the
-reason for each. The partition's draw is unchanged at 90% and 80%. The
-further draws (``--seed 2`` to ``--seed 9``) were not run on these trees.
+reason for each. The partition's draw is unchanged at 90% and 80%.
+
+Two further draws were run again on ``4a8db5e`` as mutant-only runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - On ``4a8db5e``
+   * - top, ``--seed 8``
+     - 93.3% and 95% (``b8b0adf``)
+     - 93.3% and 95%
+   * - partition, ``--seed 6``
+     - 93.3% and 70% (``5c230fb``)
+     - 93.3% and 65%, control bar missed
+
+Six of the partition draw's seven control survivors are in the ring node,
+whose new logic gives the draw more to mutate. They change only the
+partition's ``CTRL`` core copy, which keeps lane clocks on, or the cycle
+in which a ``STAT0`` snapshot is taken inside the window that the
+specification leaves free, so no test at the top's ports shows them; the
+coverage record gives each. The other further draws were not run.
 
 Documents
 ---------
@@ -187,15 +208,16 @@ DRC draws
 The draws of the earlier layouts no longer apply, so the new layouts were
 drawn again in DRC-only runs, each with its own ``--out``: the partition
 with ``--seed 2`` to ``--seed 7`` (two threads, about 9 minutes each) and
-the top with ``--seed 2`` to ``--seed 5`` (two at a time at six threads,
-15 minutes each). Every draw passed, with no marker outside the rules that
-stock blocks break too. With the sign-off draws they cover 65 of the
-partition's 80 windows, all but those over the banks, and 252 of the top's
-570, 35 of them over the partitions (``scripts/drc_windows.py``).
+the top with ``--seed 2`` to ``--seed 9`` (two at a time at six threads,
+15 to 18 minutes each). Every draw passed, with no marker outside the rules
+that stock blocks break too. With the sign-off draws they cover 65 of the
+partition's 80 windows, all but those over the banks, and 294 of the top's
+570, 56 of them over the partitions (``scripts/drc_windows.py``); the last
+four top draws added 14, 11, 8 and 9 windows.
 
 Not run
 -------
 
-The further mutant draws, the hand-off views and a clean rebuild from a
-fresh clone were not run on these trees. ``make ci`` passed on the tree of
+The further mutant draws other than the two above, the hand-off views and
+a clean rebuild from a fresh clone were not run on these trees. ``make ci`` passed on the tree of
 ``4a8db5e``.
