@@ -208,12 +208,12 @@ DRC draws
 The draws of the earlier layouts no longer apply, so the new layouts were
 drawn again in DRC-only runs, each with its own ``--out``: the partition
 with ``--seed 2`` to ``--seed 7`` (two threads, about 9 minutes each) and
-the top with ``--seed 2`` to ``--seed 9`` (two at a time at six threads,
+the top with ``--seed 2`` to ``--seed 13`` (two at a time at six threads,
 15 to 18 minutes each). Every draw passed, with no marker outside the rules
 that stock blocks break too. With the sign-off draws they cover 65 of the
-partition's 80 windows, all but those over the banks, and 294 of the top's
-570, 56 of them over the partitions (``scripts/drc_windows.py``); the last
-four top draws added 14, 11, 8 and 9 windows.
+partition's 80 windows, all but those over the banks, and 322 of the top's
+570, 71 of them over the partitions (``scripts/drc_windows.py``); the last
+four top draws added 6, 5, 9 and 8 windows.
 
 Not run
 -------
