@@ -663,3 +663,50 @@ address. No test at the top's ports can show the lane clock bits, so this
 draw is listed as a miss of its control bar. The other further draws were
 not run on these trees.
 
+
+Handshakes started without a write
+----------------------------------
+
+The fault that widens the ring node's ``ctrl_written`` from
+``data_in && frame_serve && frame_write && frame_register == REG_CTRL`` to
+``data_in && frame_serve || frame_write && frame_register == REG_CTRL``
+passed every run: once any CTRL write has passed a node, and until the next
+header, it starts a handshake whenever the last one has ended, and each
+reloads the values already held. The ``ring`` run now ends with eight rounds
+that time a write of node 0's ``hold`` against the specification's bound for
+a write that meets no handshake (one ring cycle and four core cycles from
+the ring edge that takes the data byte; section "Configuration ring" of the
+specification). Each round writes the CTRL of a partition node, a frame that
+passes node 0, offers micro-ops in every cycle, writes ``hold`` to 1 at least
+100 core cycles into the round, once every earlier handshake has ended, and
+clears it 120 cycles later. The bench flags the hold write (``RING_PROMPT``)
+and fails a micro-op accepted later than the bound until the next frame is
+sent, a round in which no micro-op still waits when that frame is sent, and
+a flagged write left untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``ring``
+     - Result
+   * - RTL of this tree
+     - passes; the last micro-op of a round is accepted 6.97 ns after the
+       edge at most, against 8.03 ns (probe of the bench printing each
+       acceptance, not committed)
+   * - the fault above
+     - fails seven of the eight rounds, the first late micro-op 8.05 to
+       8.67 ns after the edge
+   * - rounds of 20 micro-ops instead of 200 (case file outside the tree)
+     - fails every round as one with no micro-op waiting, and the count of
+       timed writes
+
+Two narrower faults of the same line still pass every run: starting a
+handshake on every data byte that the node serves (``data_in &&
+frame_serve``), and on the data byte of every CTRL write that passes it,
+served or not (``data_in && frame_write && frame_register == REG_CTRL``).
+The ``ring``, ``ring_reset`` and ``core_reset`` runs pass with either
+(runs of mutated copies outside the tree). By reasoning, each starts one
+extra handshake after a frame, which reloads the values already held and,
+at the bench's clocks, ends before the sender's next frame can reach node
+0, since the sender keeps one frame on the ring at a time; so no port
+shows it. They are listed as misses.

@@ -45,6 +45,7 @@ module lampang_vec_tb;
   localparam int RING_AFTER_CORE_RESET = 8;
   localparam int RING_DROPPED = 16;
   localparam int RING_GAP = 32;
+  localparam int RING_PROMPT = 64;
 
   localparam int TAG_IDLE = 0;
   localparam int TAG_IN_FLIGHT = 1;
@@ -125,6 +126,21 @@ module lampang_vec_tb;
   int checked_frames = 0;
   int checked_first_cycle = 0;
   int checked_idle = 0;
+  int checked_prompt = 0;
+
+  // A write of node 0's hold bit with no handshake running takes the core
+  // copy within one ring cycle and four core cycles of the ring edge that
+  // takes its data byte, and sq_uop_ready falls in the cycle after. A frame
+  // flagged RING_PROMPT sets hold so; from that bound until the next frame is
+  // sent, which clears hold again, no micro-op may be accepted, and micro-ops
+  // must still be waiting at the port when that frame is sent.
+  int prompt_writes = 0;
+  bit prompt_send = 1'b0;
+  bit prompt_active = 1'b0;
+  bit prompt_late = 1'b0;
+  real prompt_taken = 0.0;
+  real prompt_deadline = 0.0;
+
   int cycle = 0;
   int ring_cycle = 0;
   bit finished = 1'b0;
@@ -196,6 +212,14 @@ module lampang_vec_tb;
                test_name, checked_completions, checked_beats, checked_frames, checked_first_cycle);
       if (checked_idle != 0) begin
         $display("%s: sq_uop_ready checked on %0d idle cycles after core resets", test_name, checked_idle);
+      end
+      if (prompt_writes != 0) begin
+        if (checked_prompt != prompt_writes) begin
+          fail($sformatf("%0d of %0d hold writes with no handshake running were timed",
+                         checked_prompt, prompt_writes));
+        end
+        $display("%s: %0d hold writes with no handshake running timed at the micro-op port",
+                 test_name, checked_prompt);
       end
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
@@ -332,6 +356,13 @@ module lampang_vec_tb;
     if (cycle - phase_start < phase_blocked) begin
       fail($sformatf("micro-op tag %0d accepted %0d cycles into the phase while hold is set",
                      tag, cycle - phase_start));
+    end
+    // the first late micro-op of each write fails; a tolerance of 2 ps
+    // covers the rounding of the clocks' half periods
+    if (prompt_active && !prompt_late && $realtime > prompt_deadline + 0.002) begin
+      prompt_late = 1'b1;
+      fail($sformatf("micro-op tag %0d accepted %.3f ns after the ring edge that took a hold write's data byte with no handshake running, beyond one ring cycle and four core cycles",
+                     tag, $realtime - prompt_taken));
     end
     if (tag_class[tag] == 3'd4 && tag_status[tag] == 2'd0) begin
       load_beats_owed += 16;
@@ -537,6 +568,14 @@ module lampang_vec_tb;
   endfunction
 
   task automatic ring_send_header(input logic [551:0] item);
+    if (prompt_active) begin
+      if (uop_queue.size() == 0) begin
+        fail("no micro-op waited at the port through a timed hold write");
+      end else begin
+        checked_prompt++;
+      end
+      prompt_active = 1'b0;
+    end
     ring_in_valid <= 1'b1;
     ring_in_data <= item[519:512];
     ring_last_header = ring_cycle;
@@ -610,6 +649,15 @@ module lampang_vec_tb;
       ring_check_byte(ring_out_data);
     end
 
+    // the data byte driven at the last edge is taken at this one
+    if (prompt_send) begin
+      prompt_taken = $realtime;
+      prompt_deadline = $realtime + ring_period + 4.0 * core_period;
+      prompt_active = 1'b1;
+      prompt_late = 1'b0;
+      prompt_send = 1'b0;
+    end
+
     flags = ring_item[551:544] == KIND_RING ? ring_item[535:528] : 8'h00;
     case (ring_state)
       RING_IDLE: begin
@@ -639,6 +687,10 @@ module lampang_vec_tb;
           ring_in_valid <= 1'b1;
           ring_in_data <= ring_item[527:520];
           ring_timer = 0;
+          if ((flags & RING_PROMPT) != 0) begin
+            prompt_send = 1'b1;
+            prompt_writes++;
+          end
           if (ring_returned) begin
             ring_returned = 1'b0;
             ring_state = RING_IDLE;

@@ -75,6 +75,7 @@ RING_IN_CORE_RESET = 0x04
 RING_AFTER_CORE_RESET = 0x08
 RING_DROPPED = 0x10
 RING_GAP = 0x20
+RING_PROMPT = 0x40
 
 RECORDS_MAX = 16384
 CANCELLATION_ROUNDS = 12
@@ -1229,6 +1230,22 @@ def case_ring(case):
         case.ring(node, 0, 2, delay=100 if node == 0 else 0)
         case.ring(node, 0, 3)
     case.sync()
+
+    # a hold write that meets no handshake stops the micro-op port within one
+    # ring cycle and four core cycles of the ring edge that takes its data
+    # byte. Each round first writes the CTRL of a partition node, a frame that
+    # passes node 0 and starts no handshake there, and writes hold only once
+    # every earlier handshake has ended; the write clearing hold ends the
+    # round. Micro-ops are offered in every cycle, and the rounds start at
+    # different points of the ring clock's drift.
+    for k in range(8):
+        case.phase(no_gaps=True)
+        case.ring(1 + k % 4, 1, 0, 0x00)
+        for _ in range(200):
+            case.uop(vm.CLASS_ILLEGAL)
+        case.ring(0, 1, 0, 0x01, delay=100 + 3 * k, flags=RING_PROMPT)
+        case.ring(0, 1, 0, 0x00, delay=220 + 3 * k)
+        case.sync()
 
 
 # core reset
