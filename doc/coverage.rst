@@ -16,7 +16,8 @@ of branches at each level. No place in the RTL switches coverage off.
      - 100% (1,463 of 1,463)
      - 100% (535 of 535)
      - whole sign-off of the top, tree of commit 8ca693d, and its design,
-       bench, coverage and mutant checks again on 4a8db5e
+       bench, coverage and mutant checks again on 4a8db5e and, in
+       ``make ci``, on 26a6775
    * - ``vec_part``
      - 100% (392 of 392)
      - 100% (172 of 172)
