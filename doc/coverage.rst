@@ -696,7 +696,7 @@ a flagged write left untimed.
        acceptance, not committed)
    * - the fault above
      - fails seven of the eight rounds, the first late micro-op 8.05 to
-       8.67 ns after the edge
+       8.94 ns after the edge
    * - rounds of 20 micro-ops instead of 200 (case file outside the tree)
      - fails every round as one with no micro-op waiting, and the count of
        timed writes

@@ -42,7 +42,7 @@ write carries the frame flag ``RING_PROMPT``. The bench fails:
        6.97 ns at most, against 8.03 ns (a probe of the bench that prints
        each acceptance, not committed)
    * - the fault above, in a copy of the RTL outside the tree
-     - fails seven rounds, the first late micro-op 8.05 to 8.67 ns after
+     - fails seven rounds, the first late micro-op 8.05 to 8.94 ns after
        the edge
    * - rounds of 20 micro-ops, from a case file outside the tree
      - fails all eight rounds (no micro-op waiting) and the count of timed
